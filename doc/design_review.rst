@@ -1,0 +1,86 @@
+.. ---------------------------------------------------------------------------
+.. design_review.rst  Faults found in the plan and their fixes
+.. ---------------------------------------------------------------------------
+
+=======================
+Design review of plan
+=======================
+
+1. Result
+=========
+
+The plan was read against the requirements by reviewers who had no part in
+writing it, each hunting one kind of failure by working concrete cases through
+it: ordinary operation, limits, errors and mode changes, and the budgets. A
+second read worked further cases through the reset, memory and latency rules.
+Every fault below was shown with a failing case, and the plan now carries the
+fix. The last column names the testbench run (``+test=NAME``) or flow run that
+covers it.
+
+.. table:: Findings of the first review
+
+   ====  ======================================  ========  ============================================  ==========================
+   ID    Failing case                            Severity  Fix                                           Covered by
+   ====  ======================================  ========  ============================================  ==========================
+   R1    A beat with five or six starts holds    serious   Three-entry beat queue after stage 1, a       latency, framing
+         stage 2 a second cycle while the next             hold moves only its read pointer, and
+         beat is accepted with no free place,              ``dl_ready`` is set from its free entries
+         so a beat is lost
+   R2    A registered ``host_hdr_ready`` or      serious   Both ready inputs drive the output hold and   backpressure, workload
+         ``cfg_rsp_ready`` repeats or drops a              the store read address directly, and an
+         transfer, or halves the header rate               untaken read is repeated
+   R3    A split header extracted in the slot    serious   Extraction in the start beat's slot with      framing, workload
+         of its last DW puts five headers in a             the next beat as look-ahead, and a carry-
+         slot of four lanes, and an idle gap               over register for a header completed after
+         delays the complete headers                       an idle gap or over short beats
+   R4    A payload that crosses a row before     serious   The row being filled is written in every      framing, latency
+         the link idles stays staged, and the              cycle in which it holds unwritten DWs
+         write pointer never passes it
+   R5    Five lanes write up to five headers a   serious   A three-header queue in front of the banks,   all runs at five lanes
+         cycle into four banks                             and stage 2 takes no more starts than the
+                                                           banks and queue can absorb
+   R6    A throughput run of full beats hides    serious   The link packs DWs across flits, and the      workload, link_pattern
+         a stall that the link's own flit                  block may stall on at most 7.8% of cycles
+         pattern turns into lasting backlog
+   R7    The east side cannot hold four macro    serious   Two back-to-back column pairs with pin        floorplan run, floorplan
+         columns, the packer and the port flops            channels and an east output strip, outline    check in CI
+         at a usable density                               grown for halos and channels
+   R8    A short core reset during a trim        serious   A side leaving reset waits for the other's    core_reset, monitor_reset
+         handshake, or a monitor reset alone,              level at 0, held words are not reset, trim
+         leaves the monitor on stale settings              and enable are sent again after either reset
+   R9    Read and free ports without ready       serious   ``host_rd_ready`` and ``host_free_ready``,    core_reset, backpressure
+         take transfers in reset, and an old               an oversize free is ignored and counted, and
+         free after a core reset wraps a count             the reset forces every ready at once
+   R10   A reserved code leaves the next         minor     Every Type, TS and OHC code is framed         framing, rules
+         boundary undefined                                and reserved ones are tagged unsupported
+   R11   The named registers need more flops     minor     Budget raised to about 9,300 flops            first synthesis run
+         than budgeted
+   R12   Reset synchronizer flops have no scan   minor     Both listed as exceptions to full scan and    scan shift simulation
+         twin, and ``scan_en`` cannot be                   to registered ports
+         registered
+   R13   The pin-to-pin latency was counted      minor     Pipeline recounted (nine cycles as built)     latency
+         one cycle short
+   ====  ======================================  ========  ============================================  ==========================
+
+.. table:: Findings of the second review
+
+   ====  ======================================  ========  ============================================  ==========================
+   ID    Failing case                            Severity  Fix                                           Covered by
+   ====  ======================================  ========  ============================================  ==========================
+   S1    A core reset in mid-TLP leaves the      serious   After a core reset the link layer starts      core_reset
+         link layer holding payload, which is              with a new TLP at DW 0 and the configuration
+         then decoded as a header, and the                 unit with a command word (interface
+         command stream has the same gap                   specification, Section 5)
+   S2    Back-to-back 3-DW TLPs hold stage 2     serious   Store path shortened to nine cycles from      latency
+         in four beats running and push a                  pins to pins, so the worst queue wait of
+         header to 15 cycles                               five cycles still meets 14
+   S3    A host read of the row that the packer  serious   The macro model returns unknown data for the  backpressure, random
+         writes relies on a collision rule that            whole row, and the data store returns the
+         no kit model supports                             row from the packer's staging register
+   S4    A core reset shorter than a monitor     serious   After a core reset the trim request is held   core_reset
+         clock lets a stale acknowledge end                at 0 for 64 core cycles before the wait for
+         the first new request                             the acknowledge level
+   S5    ``cfg_rsp_valid`` and                   serious   Both are forced to 0 at once by the reset     core_reset
+         ``host_rd_valid`` stay high until the             synchronizer, with the other five outputs
+         next edge after ``rst_n`` falls
+   ====  ======================================  ========  ============================================  ==========================

@@ -1,0 +1,282 @@
+.. ---------------------------------------------------------------------------
+.. interface.rst  Ports, registers and their behaviour
+.. ---------------------------------------------------------------------------
+
+=================================
+acanthus-tlp interface
+=================================
+
+1. Ports
+========
+
+All ports are on ``clk`` except ``mon_clk`` and ``mon_rst_n``. Every data and
+valid input goes straight into a register and every output comes straight from
+one, apart from the two ready inputs (Section 2.1) and the forcing of outputs
+in reset (Section 5). Valid/ready ports transfer in a cycle in which both are
+high.
+
+.. table:: West edge, data link input
+
+   ===============  =====  =====  ===========================================================
+   Port             Width  Dir    Function
+   ===============  =====  =====  ===========================================================
+   clk              1      in     core clock, 1.0 GHz
+   rst_n            1      in     core reset, active low, asynchronous assertion
+   dl_valid         1      in     beat valid
+   dl_ready         1      out    block accepts a beat
+   dl_data          512    in     sixteen DWs, DW *i* at bits 32 *i* + 31 to 32 *i*
+   dl_dw_valid      16     in     valid bit of each DW, contiguous from DW 0
+   ===============  =====  =====  ===========================================================
+
+.. table:: East edge, host interface
+
+   ================  =====  =====  ==========================================================
+   Port              Width  Dir    Function
+   ================  =====  =====  ==========================================================
+   host_hdr_valid    4      out    output lane *j* holds a header, contiguous from lane 0
+   host_hdr_ready    1      in     host takes every valid header on the lanes
+   host_hdr_data     768    out    lane *j* at bits 192 *j* + 191 to 192 *j*, oldest in lane 0
+   host_rd_req       1      in     data buffer row read request
+   host_rd_ready     1      out    block accepts a row read
+   host_rd_row       7      in     row to read
+   host_rd_valid     1      out    row data valid, three cycles after the request
+   host_rd_data      512    out    row data, DW *i* of the row at bits 32 *i* + 31 to 32 *i*
+   host_free_valid   1      in     return of buffer space
+   host_free_ready   1      out    block accepts a return
+   host_free_dw      12     in     DWs returned, in stream order
+   host_data_wr_ptr  12     out    committed write pointer in DWs, bit 11 toggles on wrap
+   ================  =====  =====  ==========================================================
+
+.. table:: North edge, configuration streams
+
+   ==============  =====  =====  ============================================================
+   Port            Width  Dir    Function
+   ==============  =====  =====  ============================================================
+   cfg_cmd_valid   1      in     command word valid
+   cfg_cmd_ready   1      out    block accepts a command word
+   cfg_cmd_data    32     in     command or write data word
+   cfg_rsp_valid   1      out    reply word valid
+   cfg_rsp_ready   1      in     configuration unit takes the reply word
+   cfg_rsp_data    32     out    reply status or read data word
+   ==============  =====  =====  ============================================================
+
+.. table:: South edge, monitor clock and test
+
+   ==========  =====  =====  ==================================================================
+   Port        Width  Dir    Function
+   ==========  =====  =====  ==================================================================
+   mon_clk     1      in     monitor clock, 100 MHz, asynchronous to clk
+   mon_rst_n   1      in     monitor domain reset, active low, asynchronous assertion
+   scan_en     1      in     scan shift enable, static in each mode
+   test_mode   1      in     test mode, holds the reset synchronizers released
+   scan_in     16     in     scan chain inputs
+   scan_out    16     out    scan chain outputs
+   ==========  =====  =====  ==================================================================
+
+2. Port behaviour
+=================
+
+2.1 Header output
+-----------------
+
+The output lanes hold the oldest headers that the host has not taken, in age
+order from lane 0, so ``host_hdr_valid`` is always 0000, 0001, 0011, 0111 or
+1111. When ``host_hdr_ready`` is high in a cycle, every valid header on the
+lanes is taken, and the next cycle shows the headers that follow. When it is
+low, the lanes hold their headers and may add newly available ones in the
+lanes above the valid ones. ``host_hdr_ready`` and ``cfg_rsp_ready`` are not
+registered. They drive the output hold and the store read address directly
+within their budgets, because a registered ready would repeat or drop a
+transfer. A header is on the lanes nine cycles after the beat that holds its
+last header DW was accepted, with the store empty and the host ready, and at
+most 14 cycles after it under any traffic with the store empty.
+
+2.2 Data buffer
+---------------
+
+The data buffer holds 2048 DWs as 128 rows of sixteen DWs. Payload DWs are
+written in stream order at consecutive DW addresses, and a header's
+``data_address`` gives the first one. ``host_data_wr_ptr`` counts committed
+DWs modulo 4096, and a DW at address *a* may be used once the pointer has
+passed it. The host reads a row with ``host_rd_req`` and ``host_rd_row``. The
+data appears with ``host_rd_valid`` exactly three cycles after the cycle in
+which the request was taken. DWs of the row that the pointer had not passed
+when the request was taken are undefined. The host returns space with
+``host_free_valid`` and ``host_free_dw``, in stream order. A return larger than
+the occupancy (committed DWs not yet returned) is ignored and counted in
+``HOST_ERROR_COUNT``. ``host_free_ready`` and ``host_rd_ready`` are high
+whenever the core is out of reset. When the beat took one cycle in stage 2,
+``host_data_wr_ptr`` passes a payload DW at most eight cycles after the cycle
+in which its beat was accepted.
+
+2.3 Input stalls
+----------------
+
+``dl_ready`` is low while the core is in reset, while ``CONTROL`` bit 0 is 0,
+while the beat queue lacks room for the beats in flight, and while fewer
+header entries or payload DWs are free than those beats may need. The block
+reserves eight header entries and sixteen payload DWs for every beat between
+the pins and the stores. With the host always ready the input stalls only on
+a beat that starts more than ``LANES`` TLPs and in the case of a header
+completed after an idle gap.
+
+3. Configuration packets
+========================
+
+The command stream carries packets of 32-bit words, one word per transfer. A
+packet is a command word followed, for a write, by its data words. Every
+command gets exactly one reply, in command order, made of a status word and,
+for a read, its data words.
+
+.. table:: Command word
+
+   =======  ==========  ========================================================
+   Bits     Field       Meaning
+   =======  ==========  ========================================================
+   31:28    opcode      0x1 read, 0x2 write, other values are invalid
+   27:24    count       number of words minus 1 (1 to 16 words)
+   23:8     reserved    ignored
+   7:0      address     word address of the first register
+   =======  ==========  ========================================================
+
+A burst accesses consecutive word addresses from ``address``. A command with an
+invalid opcode consumes only its command word.
+
+.. table:: Reply status word
+
+   =======  ==========  ========================================================
+   Bits     Field       Meaning
+   =======  ==========  ========================================================
+   31:28    status      0 done, 1 invalid opcode, 2 address error, 3 write to a
+                        read-only register
+   27:24    count       count field of the command
+   23:8     reserved    0
+   7:0      address     address field of the command
+   =======  ==========  ========================================================
+
+An address error is reported when any address of the burst is above 0x10.
+Reads of such addresses return 0, and writes to them are ignored. Writes to
+read-only registers are ignored and reported with status 3, unless the burst
+also has an address error. A read reply is the status word followed by
+``count`` + 1 data words. A write reply is the status word alone, sent after
+the last data word has been taken. An invalid opcode gives the status word
+alone. Each read data word is sampled in the cycle in which it is loaded into
+the reply register.
+
+4. Registers
+============
+
+The registers are 32 bits wide. Unused bits read 0 and ignore writes.
+
+.. table:: Register map
+
+   =======  =================  ====  ===========  ==============================================
+   Address  Name               Type  Reset        Content
+   =======  =================  ====  ===========  ==============================================
+   0x00     ID                 RO    0x41430100   block identifier and version
+   0x01     CONTROL            RW    0x00000001   bit 0 receive enable
+   0x02     MAX_PAYLOAD        RW    0x00000000   bits 2:0 maximum payload size code
+   0x03     PASID_BASE         RW    0x00000000   bits 19:6 PASID base
+   0x04     PASID_ENABLE_LOW   RW    0x00000000   PASID enable set, bits 31:0
+   0x05     PASID_ENABLE_HIGH  RW    0x00000000   PASID enable set, bits 63:32
+   0x06     STREAM_BASE        RW    0x00000000   bits 7:5 stream ID base
+   0x07     STREAM_ENABLE      RW    0x00000000   stream enable set
+   0x08     MALFORMED_COUNT    RC    0x00000000   bits 15:0 TLPs tagged malformed
+   0x09     UNSUPPORTED_COUNT  RC    0x00000000   bits 15:0 TLPs tagged unsupported
+   0x0A     LINK_ERROR_COUNT   RC    0x00000000   bits 15:0 beats discarded for their pattern
+   0x0B     HOST_ERROR_COUNT   RC    0x00000000   bits 15:0 returns larger than the occupancy
+   0x0C     HEADER_OCCUPANCY   RO    0x00000000   bits 8:0 headers written and not taken
+   0x0D     DATA_OCCUPANCY     RO    0x00000000   bits 11:0 committed DWs not returned
+   0x0E     MONITOR_CONTROL    RW    0x00000000   bits 7:0 trim, bit 8 enable
+   0x0F     MONITOR_CODE       RO    0x00000000   bits 11:0 code, bit 31 valid
+   0x10     MONITOR_STATUS     RO    0x00000002   bit 0 settings applied, bit 1 settings pending,
+                                                  bit 2 monitor domain out of reset, bits 15:8
+                                                  codes received modulo 256
+   =======  =================  ====  ===========  ==============================================
+
+RC registers are counters that saturate at 0xFFFF and are cleared by a write of
+any value. The malformed and unsupported counters count every tagged TLP, up to
+``LANES`` in a cycle.
+
+A write to ``MONITOR_CONTROL`` starts a transfer of trim and enable to the
+monitor domain. ``MONITOR_STATUS`` bit 1 is set from that write until the
+monitor domain has acknowledged the value, and bit 0 is set when the value in
+``MONITOR_CONTROL`` is the one that the monitor runs with. A write during a
+transfer is sent when that transfer ends, so the monitor always ends with the
+last value written. ``MONITOR_CODE`` bit 31 is set when a code captured after
+the last reset of either domain has arrived.
+
+5. Resets
+=========
+
+A core reset (``rst_n`` low) acts as follows.
+
+* ``dl_ready``, ``cfg_cmd_ready``, ``cfg_rsp_valid``, ``host_hdr_valid``,
+  ``host_rd_ready``, ``host_rd_valid`` and ``host_free_ready`` go to 0 at once
+  and stay 0 until the reset synchronizer releases, two ``clk`` edges after
+  ``rst_n`` rises.
+* Both stores become empty, the write pointers and ``host_data_wr_ptr`` return
+  to 0, every register returns to its reset value and the framing carry is
+  cleared.
+* The host must drop every header, pointer and row it holds. The data link
+  layer must drop the interrupted TLP and start its first beat after the reset
+  with a new TLP at DW 0. The configuration unit must drop an interrupted
+  command and reply and start with a command word.
+* The monitor domain keeps running. The core holds off its trim request for 64
+  cycles, then sends the reset values of trim and enable, and marks the code not
+  valid until a new code has arrived.
+
+A monitor reset (``mon_rst_n`` low) resets only the monitor-domain handshake
+and capture flops. The core keeps all traffic running, learns of the reset,
+sends the current ``MONITOR_CONTROL`` value again when the monitor domain is
+out of reset, and marks the code not valid until a code captured after the
+reset has arrived.
+
+6. Requests that meet
+=====================
+
+The outcome is defined wherever two requests can meet on one address or
+resource.
+
+.. table:: Outcomes of concurrent requests
+
+   ==========================================  =============================================
+   Case                                        Outcome
+   ==========================================  =============================================
+   Host reads the row that the packer writes   DWs that the pointer had passed when the read
+   in the same cycle                           was taken are returned correctly, from the
+                                               packer's staging register
+   Counter cleared by a write in a cycle in    The write clears the counter and the events of
+   which it counts                             that cycle are then added, so none is lost
+   Code arrives while ``MONITOR_CODE`` is      The read returns either the old or the new
+   read                                        code with its valid bit, never a mix
+   Free and payload write in the same cycle    The free is checked against
+                                               ``host_data_wr_ptr`` as shown on the pins in
+                                               the cycle of the free, less the DWs returned
+                                               before it, and both take effect
+   Header store full while the host takes      The taken entries are free from the next
+   headers                                     cycle on, and the input stall is released
+                                               from then
+   Write to ``MONITOR_CONTROL`` during a       The new value is sent after the current
+   transfer                                    transfer ends
+   Trim update and monitor reset together      The core resends the value in
+                                               ``MONITOR_CONTROL`` after the reset
+   Read of a header store entry while it is    Never issued. An entry is read only after the
+   written                                     edge that wrote it
+   ==========================================  =============================================
+
+7. Timing budgets
+=================
+
+.. table:: Port budgets in ``func``
+
+   ===========  ===========  =========================================
+   Ports        Budget       Note
+   ===========  ===========  =========================================
+   dl_*         400 ps       each way, the neighbour abuts
+   host_*       550 ps       each way
+   cfg_*        500 ps       each way
+   scan_*       40% of 10ns  in shift, every port
+   ===========  ===========  =========================================
+
+Every input is driven by ``BUFx2_ASAP7_75t_R`` and every output drives 4 fF.

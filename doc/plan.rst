@@ -1,0 +1,493 @@
+.. ---------------------------------------------------------------------------
+.. plan.rst  Specification of the acanthus-tlp receive header processor
+.. ---------------------------------------------------------------------------
+
+=====================================
+acanthus-tlp receive header processor
+=====================================
+
+1. Design
+=========
+
+acanthus-tlp is the flit-mode receive TLP header processor of a PCIe 7.0 x4
+endpoint. It takes the TLP stream from the data link layer as 512-bit beats,
+finds every TLP boundary from the headers alone, expands each header to a
+192-bit internal format with a status tag, packs the payload into an 8 KB data
+buffer and hands headers and payload to the host interface on the east edge.
+It is one flat block in ASAP7 (top module ``acanthus_tlp``) clocked at 1.0 GHz,
+with about 50,000 cells, twenty register-file macros and one hard thermal and
+process monitor.
+
+The block accepts one beat of sixteen DWs per cycle, which is 64 GB/s against
+the 59 GB/s of TLP bytes that the x4 link carries at 128 GT/s (236 TLP bytes in
+every 256-byte flit). In sustained traffic it may therefore stall the link on
+at most 7.8% of cycles.
+
+The ports and registers are given in the interface specification
+(``doc/interface.rst``). This document gives the formats, the rules and the
+structure behind them.
+
+2. Input stream
+===============
+
+2.1 Beats
+---------
+
+A beat is sixteen DWs on ``dl_data`` with a valid bit for each DW on
+``dl_dw_valid``. DW *i* occupies ``dl_data[32*i+31:32*i]``, and byte 0 of a DW,
+the first byte on the link, is bits 31:24 of that word. The data link layer
+packs TLP DWs densely across flits and sends a beat with fewer than sixteen
+valid DWs only when it has no further TLP DW at that moment. Valid DWs are
+contiguous from DW 0. A beat with any other pattern, an empty pattern included,
+is discarded whole and counted in ``LINK_ERROR_COUNT``.
+
+The stream is the sequence of valid DWs. Beat boundaries carry no meaning, so a
+TLP may start at any DW and may span any number of beats.
+
+2.2 TLP layout
+--------------
+
+Flit mode has no framing tokens. Every TLP is laid out as follows, and its end
+is found from its own header.
+
+.. table:: Parts of a TLP in stream order
+
+   ========  ==========================  ===========================================
+   Part      Size in DWs                 Source of the size
+   ========  ==========================  ===========================================
+   Prefixes  0 or more                   each DW whose Type is a prefix type
+   Base      3 or 4                      Type bit 5 (1 gives 4 DWs)
+   OHC       0 to 7                      OHC field, in the order A, B, C, E
+   Payload   0 or 1 to 1024              Length, for types with Type bit 6 set
+   Trailer   0 to 3                      TS bits 1:0
+   ========  ==========================  ===========================================
+
+The first DW of the base header (DW0) holds the fields below.
+
+.. table:: Base header DW0
+
+   =======  ======  ==========================================================
+   Bits     Field   Meaning
+   =======  ======  ==========================================================
+   31:24    Type    TLP type, see Table 3
+   23:21    TC      traffic class
+   20:16    OHC     bit 0 OHC-A, bit 1 OHC-B, bit 2 OHC-C, bits 4:3 OHC-E size
+   15:13    TS      trailer size
+   12:10    Attr    attributes
+   9:0      Length  payload or request length in DWs, 0 stands for 1024
+   =======  ======  ==========================================================
+
+OHC bits 4:3 give 0, 1, 2 or 4 OHC-E DWs for the codes 0, 1, 2 and 3. OHC-A,
+OHC-B and OHC-C are one DW each. The TLP length without prefixes is therefore
+
+  base + A + B + C + E + (Type[6] ? Length : 0) + TS[1:0]
+
+with a Length of 0 read as 1024. A NOP (Type 0x00) is one DW whatever its other
+fields hold, and every prefix is one DW.
+
+2.3 Framing of every code
+-------------------------
+
+Every one of the 256 Type codes, the eight TS codes and the 32 OHC codes has a
+size, so a reserved code never loses the next boundary. Reserved codes are
+framed by the same rule as defined ones and the TLP is tagged unsupported.
+
+.. table:: Type codes as decoded
+
+   ============  =============  ====  ====  ============================
+   Type          Name           Base  Data  Class
+   ============  =============  ====  ====  ============================
+   0x00          NOP            1 DW  no    dropped
+   0x03          MRd32          3     no    memory request
+   0x20          MRd64          4     no    memory request
+   0x40          MWr32          3     yes   memory request
+   0x60          MWr64          4     yes   memory request
+   0x02          IORd           3     no    I/O request
+   0x42          IOWr           3     yes   I/O request
+   0x04, 0x05    CfgRd0/1       3     no    configuration request
+   0x44, 0x45    CfgWr0/1       3     yes   configuration request
+   0x0A, 0x0B    Cpl, CplLk     3     no    completion
+   0x4A, 0x4B    CplD, CplDLk   3     yes   completion
+   0x30..0x37    Msg            4     no    message
+   0x70..0x77    MsgD           4     yes   message
+   0x4C, 0x6C    FetchAdd       3, 4  yes   atomic request
+   0x4D, 0x6D    Swap           3, 4  yes   atomic request
+   0x4E, 0x6E    CAS            3, 4  yes   atomic request
+   0x80..0x9F    prefix         1 DW  no    prefix of the next TLP
+   all others    reserved       rule  rule  unsupported (reason 1)
+   ============  =============  ====  ====  ============================
+
+For a reserved Type the base is 4 DWs when Type bit 5 is set and 3 DWs
+otherwise, and a payload of Length DWs follows when Type bit 6 is set. The OHC
+field is framed as in Section 2.2 for every type, and TS codes 4 to 7 are
+framed as TS bits 1:0 DWs and tagged unsupported (reason 2).
+
+2.4 Prefixes and NOPs
+---------------------
+
+The prefixes of a TLP are the prefix DWs that stand directly before its DW0,
+counted back to the previous TLP's last DW. A NOP inside a run of prefixes is
+dropped like any other NOP and does not end the run. More than four prefixes
+tag the TLP malformed (reason 4). Prefix contents are read for the count only
+and are not carried in the internal header. NOPs produce no header.
+
+2.5 OHC words
+-------------
+
+OHC words follow the base header in the order A, B, C, E. OHC-A and OHC-C are
+expanded into the internal header, OHC-B and OHC-E are counted for framing
+only. The fields that the rule check reads are given below.
+
+.. table:: OHC-A and OHC-C fields
+
+   =====  =======  ======================================================
+   Word   Bits     Field
+   =====  =======  ======================================================
+   OHC-A  3:0      first DW byte enables (requests)
+   OHC-A  7:4      last DW byte enables (requests)
+   OHC-A  8        PASID valid (PV)
+   OHC-A  31:12    PASID
+   OHC-C  7:0      stream ID
+   OHC-C  11:8     stream flags
+   =====  =======  ======================================================
+
+For completions the OHC-A word holds completion fields (status, lower address
+bits, destination segment). The block carries it whole and applies no rule to
+it. Without OHC-A a request has first byte enables of 1111 and last byte
+enables of 0000 for a Length of 1 and 1111 otherwise.
+
+3. Internal header format
+=========================
+
+Each TLP other than a NOP leaves the block as one 192-bit header. The fields are
+listed below, bit 0 first.
+
+.. table:: Internal header, 192 bits
+
+   ========  ============  ========================================================
+   Bits      Field         Content
+   ========  ============  ========================================================
+   7:0       type          DW0 Type
+   10:8      tc            DW0 TC
+   15:11     ohc           DW0 OHC
+   18:16     ts            DW0 TS
+   21:19     attr          DW0 Attr
+   32:22     length        Length in DWs, 1 to 1024 (a Length field of 0 gives 1024)
+   64:33     dw1           base header DW1
+   128:65    address       4-DW base: {DW2, DW3}. 3-DW base: {32'h0, DW2}
+   160:129   ohc_a         OHC-A word, 0 when absent
+   168:161   stream_id     OHC-C bits 7:0, 0 when absent
+   172:169   stream_flags  OHC-C bits 11:8, 0 when absent
+   183:173   data_address  DW address of the first payload DW in the data buffer
+   186:184   prefix_count  number of prefixes, 5 for more than four
+   188:187   status        0 good, 1 malformed, 2 unsupported
+   191:189   reason        reason code within the status class, 0 when good
+   ========  ============  ========================================================
+
+``data_address`` is the buffer write pointer at the TLP's first payload DW, and
+for a TLP without payload it is the pointer at the point where its payload
+would have started. The host reads the payload length from ``type`` and
+``length``.
+
+4. Type rules
+=============
+
+The rule check applies the rules below to every TLP. A malformed tag takes
+precedence over an unsupported one, and within a class the lowest reason code
+is reported. The payload of a tagged TLP is still packed, so the host frees it
+like any other.
+
+.. table:: Malformed reasons (status 1)
+
+   ======  =====================================================================
+   Reason  Rule that fails
+   ======  =====================================================================
+   1       Length: a type with data whose length exceeds ``MAX_PAYLOAD``; an I/O
+           or configuration request whose length is not 1; FetchAdd or Swap
+           with a length other than 1 or 2; CAS with a length other than 2, 4
+           or 8
+   2       Byte enables of memory, I/O and configuration requests: for a length
+           of 1 the last byte enables must be 0000; for a longer request both
+           first and last byte enables must be non-zero
+   3       4 KB crossing: a memory request (MRd, MWr) for which address bits 11:2
+           plus the length exceed 1024
+   4       More than four prefixes
+   5       Trailer size against type: TS bits 1:0 of 2 or 3 (a MAC trailer) on a
+           TLP without OHC-C
+   6       An I/O or configuration request without OHC-A
+   ======  =====================================================================
+
+.. table:: Unsupported reasons (status 2)
+
+   ======  =====================================================================
+   Reason  Rule that fails
+   ======  =====================================================================
+   1       Type is reserved (not in the table of Type codes)
+   2       TS code 4 to 7
+   3       A request with OHC-A and PV set whose PASID is not in the enabled set
+   4       A TLP with OHC-C whose stream ID is not in the enabled set
+   ======  =====================================================================
+
+A type with data is any Type with bit 6 set, reserved ones included, so a
+reserved type whose length exceeds ``MAX_PAYLOAD`` is tagged malformed.
+The address of a memory request is DW2 bits 31:2 for a 3-DW base and DW3 bits
+31:2 for a 4-DW base. ``MAX_PAYLOAD`` codes 0 to 5 allow 32, 64, 128, 256, 512
+and 1024 DWs, and codes 6 and 7 allow 1024. A PASID is enabled when its bits
+19:6 equal ``PASID_BASE`` bits 19:6 and bit *n* of the 64-bit PASID enable
+set is 1, where *n* is PASID bits 5:0. A stream ID is enabled when its bits
+7:5 equal ``STREAM_BASE`` bits 7:5 and bit *n* of ``STREAM_ENABLE`` is 1,
+where *n* is the stream ID bits 4:0. Requests are the memory, I/O,
+configuration and atomic requests and messages.
+
+5. Structure and pipeline
+=========================
+
+5.1 Units
+---------
+
+The block contains the units below, one module each.
+
+.. table:: Units
+
+   ===================  ==================================================================
+   Module               Function
+   ===================  ==================================================================
+   beat_input           input register at the west pins, valid-pattern check, beat queue
+   boundary_search      per-position decode, start chain, lane assignment, carry
+   header_extract       one per lane: selects prefixes, base and OHC words
+   header_decode        one per lane: expands to the 192-bit format
+   rule_check           one per lane: type rules and status tag
+   payload_packer       compacts payload DWs and writes packed rows to the data buffer
+   header_store         four banks of three 64x64 macros, four reads per cycle in age order
+   data_store           eight 128x64 macros as 128 rows of 512 bits, one read port
+   control_registers    configuration packet engine and register file
+   monitor_interface    trim and enable registers, code capture, both crossings
+   ===================  ==================================================================
+
+The lane count is the top parameter ``LANES`` (4 as built, 3 to 5 accepted). It
+sets the number of TLP starts taken per cycle and the number of extraction,
+decode and rule-check lanes. Its default comes from the define
+``ACANTHUS_LANES`` so that the testbench can be built for every value without
+overriding a parameter.
+
+5.2 Pipeline
+------------
+
+Each stage is one cycle of ``clk``. A beat accepted in cycle 0 moves as below
+when its headers are complete in that beat and in the next one.
+
+.. table:: Pipeline stages
+
+   =====  ==========================================================================
+   Stage  Work
+   =====  ==========================================================================
+   0      beat captured in the input register at the west pins
+   1      per-position decode into the beat queue: for each DW position the size of
+          the element starting there and the next header position
+   2      start chain from the carry, up to ``LANES`` starts, carry for the next
+          beat, payload mask
+   3, 4   extraction in two rotator halves, OHC-A and OHC-C aligned
+   5      field expansion and rule check, status tag
+   6      header store write
+   7      store read address
+   8      macro read data, age-order rotation into the east output register
+   =====  ==========================================================================
+
+A header is therefore on the east pins nine cycles after the beat that holds
+its last header DW was accepted, with the store empty and the host ready.
+
+5.3 Start chain and carry
+-------------------------
+
+Stage 2 is the only loop that must close in one cycle. It holds the carry,
+which is the number of DWs still to skip before the next element, and the
+count of prefixes seen at the end of the last beat. Stage 1 has already
+resolved, for every DW position, the position of the next header DW0 after a
+TLP starting there, with NOPs and prefixes skipped, so stage 2 is a chain of
+``LANES`` one-hot hops and the carry update. A carry that spans many beats of
+payload falls by the number of valid DWs in each beat.
+
+5.4 Beat queue and holds
+------------------------
+
+Stage 1 writes into a beat queue of three entries, and stage 2 reads from it. A
+beat that holds more than ``LANES`` headers stays in stage 2 for another cycle,
+which moves only the queue's read pointer. ``dl_ready`` is a register set from
+the queue's free entries, so a beat accepted while stage 2 holds always has a
+place.
+
+5.5 Headers that span beats
+---------------------------
+
+Extraction takes the headers of each beat in that beat's slot. A header that
+runs into the next beat is extracted with that beat as look-ahead when the
+next beat is present in stage 1 and the current beat is full. Otherwise the
+other headers of the slot go ahead, and the split header is completed from a
+carry-over register, which keeps the last eleven DWs of the stream (four
+prefixes and seven header DWs), and extracted in the slot of the beat that
+completes it. The same register serves a header spread over several short
+beats and prefixes that end a beat. Only such a header can add a header to
+the next slot, and if that slot is then full the slot takes a second cycle.
+This follows an idle gap or a short beat, so sustained throughput is unchanged.
+
+5.6 Lanes and banks
+-------------------
+
+With four lanes the *k*-th TLP of the block goes to lane *k* mod 4 and to bank
+*k* mod 4, so lane *k* always writes bank *k*. With three lanes a rotation on
+the write side maps lanes to banks. With five lanes a queue of three headers
+stands in front of the banks, and stage 2 takes no more starts than the banks
+and that queue can absorb.
+
+5.7 Payload packer
+------------------
+
+The packer compacts the payload DWs of each beat, in stream order, and appends
+them to a staging register of two rows. It writes the lowest row that holds
+unwritten DWs in every cycle in which there is one, with a bit mask, so no
+payload DW waits more than two cycles after its beat leaves stage 2. The
+committed write pointer counts the DWs that have been written into the macros
+and is published on ``host_data_wr_ptr``.
+
+5.8 Header store read side
+--------------------------
+
+Header *k* is held in bank *k* mod 4 at entry *k*/4 mod 64. The four oldest
+headers that the host has not taken lie in four different banks, so they are
+read together and rotated into age order in the east output register. Each
+bank reads ahead the entry after the one on the pins, and ``host_hdr_ready``
+selects the read address and the output hold directly, so the host can take
+four headers in every cycle. A header that the host did not take stays on the
+pins.
+
+5.9 Latency and throughput
+--------------------------
+
+The worst latency with the store empty follows from the beat queue. A beat
+waits in the queue behind at most two beats that each take two cycles in stage
+2, and its own second cycle adds one, so a header can be delayed by at most
+five cycles against the nine of Section 5.2. The bound is 14 cycles, which is
+the controller's receive budget.
+
+With four lanes the input stalls only on a beat that starts more than four
+TLPs, and on the rare case of Section 5.5. Stalls for space are given in the
+interface specification.
+
+6. Memories
+===========
+
+Both stores use the kit's 1R1W register files, with separate read and write
+clock pins, both on ``clk``.
+
+.. table:: Memories
+
+   ============  ====================  =====  =========================================
+   Store         Macro                 Count  Organization
+   ============  ====================  =====  =========================================
+   Header store  fakeregfile_64x64     12     4 banks, each three macros side by side,
+                 (8.36 x 28.0 um)             64 entries of 192 bits
+   Data buffer   fakeregfile_128x64    8      128 rows of 512 bits (8 KB), written one
+                 (8.36 x 33.6 um)             row per cycle with a bit mask
+   ============  ====================  =====  =========================================
+
+The kit ships these macros without a usable simulation model, so the project
+has its own. A read of a row that is written at the same clock edge returns
+unknown values for the whole row, which is how a 1R1W macro commonly behaves.
+The design never uses such a read. The header store reads only entries that
+were written at an earlier edge. When the host reads the data buffer row that
+the packer writes at the same edge, the data is taken from the packer's
+staging register instead. The macros have a typical timing view only, so their
+timing is derated by 10% and figures that depend on them are estimates.
+
+7. Clocks, resets and modes
+===========================
+
+7.1 Clocks
+----------
+
+.. table:: Clocks
+
+   =========  =========  =====================================================
+   Clock      Frequency  Source and use
+   =========  =========  =====================================================
+   clk        1.0 GHz    west edge at mid-height, all logic except the monitor
+   mon_clk    100 MHz    south edge below the monitor, asynchronous to clk
+   =========  =========  =====================================================
+
+Uncertainty is 30 ps for setup and 10 ps for hold, and 5% OCV applies to cells
+and nets.
+
+7.2 Resets
+----------
+
+Each clock domain has its own reset input (``rst_n`` for ``clk``, ``mon_rst_n``
+for ``mon_clk``), asserted asynchronously and released through a two-flop
+reset synchronizer in that domain. All other flops use a synchronous reset from
+the synchronizer output, so that they have scan twins. In ``test_mode`` the
+synchronizer outputs are held released.
+
+While the core reset is asserted, ``dl_ready``, ``cfg_cmd_ready``,
+``host_rd_ready``, ``host_free_ready``, ``host_hdr_valid``, ``cfg_rsp_valid``
+and ``host_rd_valid`` are forced to 0 at once by the synchronizer output, not
+at the next clock edge, so no port takes a transfer while its logic is in
+reset. A reset of one domain leaves the other domain running. The effect of
+each reset at the ports is given in the interface specification.
+
+7.3 Monitor crossings
+---------------------
+
+The monitor code crosses into the core domain as a held 12-bit word qualified
+by a four-phase request and acknowledge handshake with two-flop synchronizers.
+Trim and enable cross the other way by the same scheme. A reset pulse of one
+side can be shorter than the other side's clock, so the rules below apply.
+
+* A side that leaves reset waits until it sees the other side's handshake
+  level at 0 before its first request. The synchronizer of that level resets
+  to 1, so that it never reads a false 0.
+* After a core reset the trim request is held at 0 for 64 core cycles (more
+  than four ``mon_clk`` periods) before that wait begins, so an acknowledge
+  that belongs to a request from before the reset has ended first.
+* The held words themselves are not reset.
+* The core sends trim and enable again after either domain leaves reset. It
+  learns of a monitor reset from the monitor domain's synchronized reset
+  level.
+* ``MONITOR_CODE`` is marked not valid until a code captured after the last
+  reset of either domain has arrived.
+
+7.4 Modes
+---------
+
+There are two timing modes. In ``func``, ``scan_en`` and ``test_mode`` are 0.
+In ``shift`` both are 1, and ``clk`` and ``mon_clk`` are driven at 100 MHz from
+one tester source, so they are timed as one synchronous pair.
+
+8. Scan
+=======
+
+Full scan uses 16 chains on ``scan_in[15:0]`` and ``scan_out[15:0]`` whose
+lengths differ by at most one flop. The chains are stitched by location after
+the first global placement. The monitor-domain flops sit at the end of one
+chain behind a lockup latch. The reset synchronizer flops need an asynchronous
+reset, which no scan flop of the kit has, so they stay out of the chains and
+are listed. No chain ends on the first stage of a synchronizer. Clock gates are
+the kit's ``ICGx1_ASAP7_75t_R`` behind a wrapper, with the test enable tied to
+``scan_en``.
+
+9. Monitor
+==========
+
+The monitor cell ``thermal_process_monitor`` is a black box of 12 x 12 um with
+the pins ``clk``, ``enable``, ``trim[7:0]``, ``code[11:0]``, ``code_valid``,
+``VDD`` and ``VSS``. Signal pins are on M5 and supply pins on M6, and the LEF
+obstructs M1 to M4 over the whole cell. The code and its valid change 1.5 ns
+after the rising edge of ``clk``. Trim and enable need 0.8 ns of setup and
+0.3 ns of hold. The cell draws 0.8 mW from the core supply.
+
+For simulation the project's model raises ``code_valid`` for one cycle in every
+fourth ``clk`` cycle while ``enable`` is 1, with a code of
+{sample count bits 3:0, trim}, where the sample count advances with every code.
+With ``enable`` at 0 the model holds its outputs and raises no valid.
+
+The monitor's centre is placed 40% of the die width from the west edge, at
+half the die height. A keep-out of 5 um around it holds a hard placement
+blockage and routing blockages on M1 to M4.
