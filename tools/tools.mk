@@ -1,0 +1,12 @@
+# -----------------------------------------------------------------------------
+# tools.mk  Tool commands for the flow's make targets
+# -----------------------------------------------------------------------------
+
+SYNTH_TOOL   := gatesyn
+PNR_TOOL     := laypnr
+PICTURE_TOOL := QT_QPA_PLATFORM=offscreen openroad
+
+# Synthesis reads tools/synth.tcl; placement stages run one Tcl script each
+SYNTH_RUN = $(SYNTH_TOOL) tools/synth.tcl
+PNR_RUN   = $(PNR_TOOL) -no_init -exit
+PICTURE_RUN = $(PICTURE_TOOL) -no_init -exit
