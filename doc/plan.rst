@@ -264,9 +264,11 @@ The block contains the units below, one module each.
    monitor_interface    trim and enable registers, code capture, both crossings
    ===================  ==================================================================
 
-The lane count is the top parameter ``LANES`` (4 as built, 3 to 5 accepted). It
-sets the number of TLP starts taken per cycle and the number of extraction,
-decode and rule-check lanes. Its default comes from the define
+The lane count is the top parameter ``LANES`` (3 to 5 accepted). It sets the
+number of TLP starts taken per cycle and the number of extraction, decode and
+rule-check lanes. The first synthesis gave 38,137, 40,349 and 48,000 cells for
+three, four and five lanes, so the block is built with five, the count nearest
+the planned 50,000 cells. Its default comes from the define
 ``ACANTHUS_LANES`` so that the testbench can be built for every value without
 overriding a parameter.
 

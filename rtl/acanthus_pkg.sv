@@ -3,7 +3,7 @@
 // -----------------------------------------------------------------------------
 
 `ifndef ACANTHUS_LANES
-`define ACANTHUS_LANES 4
+`define ACANTHUS_LANES 5
 `endif
 
 package acanthus_pkg;

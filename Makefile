@@ -1,0 +1,144 @@
+# -----------------------------------------------------------------------------
+# Makefile  Synthesis and placement of acanthus_tlp
+# -----------------------------------------------------------------------------
+
+include tools/tools.mk
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -ec
+.DELETE_ON_ERROR:
+
+# =============================================================================
+# Design and kit
+# =============================================================================
+
+TOP          ?= acanthus_tlp
+LANES        ?= 5
+FLOW_DIR     ?= build/flow
+FLOW_THREADS ?= 4
+
+RTL_FILES ?= rtl/acanthus_pkg.sv $(filter-out rtl/acanthus_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+FLOW_SDC  := constraints/acanthus_tlp_func.sdc
+
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+LIB_DIR      := $(PLATFORM_DIR)/lib/NLDM
+LEF_DIR      := $(PLATFORM_DIR)/lef
+
+VT_FLAVOURS  := LVT RVT SLVT
+cell_libs     = $(foreach vt,$(VT_FLAVOURS), \
+                  $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+                  $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+                  $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
+                  $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib \
+                  $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz)
+
+CELL_LIBS_SLOW  := $(call cell_libs,SS)
+MACRO_LIBS_SLOW := $(LIB_DIR)/fakeregfile_64x64.lib $(LIB_DIR)/fakeregfile_128x64.lib \
+                   views/thermal_process_monitor_ss.lib
+TECH_LEF        := $(LEF_DIR)/asap7_tech_1x_201209.lef
+CELL_LEFS       := $(LEF_DIR)/asap7sc7p5t_28_R_1x_220121a.lef $(LEF_DIR)/asap7sc7p5t_28_L_1x_220121a.lef \
+                   $(LEF_DIR)/asap7sc7p5t_28_SL_1x_220121a.lef
+MACRO_LEFS      := $(LEF_DIR)/fakeregfile_64x64.lef $(LEF_DIR)/fakeregfile_128x64.lef \
+                   views/thermal_process_monitor.lef
+
+# The kit's small cells crowd pin access
+DONT_USE_CELLS  := *x1p*_ASAP7* *xp*_ASAP7*
+
+export TOP LANES FLOW_DIR FLOW_THREADS RTL_FILES FLOW_SDC PLATFORM_DIR DONT_USE_CELLS
+export CELL_LIBS_SLOW MACRO_LIBS_SLOW TECH_LEF CELL_LEFS MACRO_LEFS
+
+VIEWS := $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(CELL_LIBS_SLOW) $(MACRO_LIBS_SLOW)
+STAGE_COMMON := flow/load.tcl flow/settings.tcl $(FLOW_SDC) $(VIEWS) $(PLATFORM_DIR)/setRC.tcl \
+                FLOW_THREADS=$(FLOW_THREADS)
+
+# =============================================================================
+# Stages
+# =============================================================================
+
+# Each stage runs again only when the content of its inputs changes. The
+# stamp's date moves only when the checksums in it do.
+.PHONY: synth floorplan scan pdn gplace place checks ci-flow check-cases clean-flow FORCE
+
+synth:     $(FLOW_DIR)/1_synth.v
+floorplan: $(FLOW_DIR)/2_floorplan.odb
+scan:      $(FLOW_DIR)/3_scan.odb
+pdn:       $(FLOW_DIR)/4_pdn.odb
+gplace:    $(FLOW_DIR)/5_gplace.odb
+place:     $(FLOW_DIR)/6_dplace.odb $(FLOW_DIR)/6_dplace.png
+
+$(FLOW_DIR)/%.inputs: FORCE
+	@scripts/stamp.sh $@ $(STAGE_INPUTS_$*)
+
+STAGE_INPUTS_1_synth     = tools/synth.tcl $(FLOW_SDC) $(RTL_FILES) $(CELL_LIBS_SLOW) $(MACRO_LIBS_SLOW) \
+                           LANES=$(LANES) TOP=$(TOP)
+STAGE_INPUTS_2_floorplan = flow/floorplan.tcl $(STAGE_COMMON) $(FLOW_DIR)/1_synth.v \
+                           $(PLATFORM_DIR)/openRoad/make_tracks.tcl
+STAGE_INPUTS_3_scan      = flow/scan_swap.tcl $(STAGE_COMMON) $(FLOW_DIR)/2_floorplan.odb
+STAGE_INPUTS_4_pdn       = flow/pdn.tcl $(STAGE_COMMON) $(FLOW_DIR)/3_scan.odb
+STAGE_INPUTS_5_gplace    = flow/global_place.tcl flow/scan_stitch.tcl $(STAGE_COMMON) $(FLOW_DIR)/4_pdn.odb
+STAGE_INPUTS_6_dplace    = flow/detail_place.tcl $(STAGE_COMMON) $(FLOW_DIR)/5_gplace.odb
+
+# Each stamp hashes the stage before, so that stage is brought up to date first
+$(FLOW_DIR)/2_floorplan.inputs: $(FLOW_DIR)/1_synth.v
+$(FLOW_DIR)/3_scan.inputs:      $(FLOW_DIR)/2_floorplan.odb
+$(FLOW_DIR)/4_pdn.inputs:       $(FLOW_DIR)/3_scan.odb
+$(FLOW_DIR)/5_gplace.inputs:    $(FLOW_DIR)/4_pdn.odb
+$(FLOW_DIR)/6_dplace.inputs:    $(FLOW_DIR)/5_gplace.odb
+
+$(FLOW_DIR)/1_synth.v: $(FLOW_DIR)/1_synth.inputs
+	@mkdir -p $(FLOW_DIR)/logs
+	SYNTH_DIR=$(FLOW_DIR) SYNTH_NETLIST=$@.tmp $(SYNTH_RUN) 2>&1 | tee $(FLOW_DIR)/logs/1_synth.log
+	mv $@.tmp $@
+
+$(FLOW_DIR)/2_floorplan.odb: $(FLOW_DIR)/2_floorplan.inputs
+	STAGE_NETLIST=$(FLOW_DIR)/1_synth.v $(PNR_RUN) flow/floorplan.tcl 2>&1 | tee $(FLOW_DIR)/logs/2_floorplan.log
+
+$(FLOW_DIR)/3_scan.odb: $(FLOW_DIR)/3_scan.inputs
+	STAGE_INPUT=$(FLOW_DIR)/2_floorplan.odb $(PNR_RUN) flow/scan_swap.tcl 2>&1 | tee $(FLOW_DIR)/logs/3_scan.log
+
+$(FLOW_DIR)/4_pdn.odb: $(FLOW_DIR)/4_pdn.inputs
+	STAGE_INPUT=$(FLOW_DIR)/3_scan.odb $(PNR_RUN) flow/pdn.tcl 2>&1 | tee $(FLOW_DIR)/logs/4_pdn.log
+
+$(FLOW_DIR)/5_gplace.odb: $(FLOW_DIR)/5_gplace.inputs
+	STAGE_INPUT=$(FLOW_DIR)/4_pdn.odb $(PNR_RUN) flow/global_place.tcl 2>&1 | tee $(FLOW_DIR)/logs/5_gplace.log
+
+$(FLOW_DIR)/6_dplace.odb: $(FLOW_DIR)/6_dplace.inputs
+	STAGE_INPUT=$(FLOW_DIR)/5_gplace.odb $(PNR_RUN) flow/detail_place.tcl 2>&1 | tee $(FLOW_DIR)/logs/6_dplace.log
+
+$(FLOW_DIR)/6_dplace.png: $(FLOW_DIR)/6_dplace.odb scripts/picture.tcl
+	PICTURE_DEF=$(FLOW_DIR)/6_dplace.def PICTURE_PNG=$@ $(PICTURE_RUN) scripts/picture.tcl 2>&1 | tee $(FLOW_DIR)/logs/6_picture.log
+
+clean-flow:
+	rm -rf $(FLOW_DIR)
+
+# =============================================================================
+# Checks
+# =============================================================================
+
+# The placed design and the settings against the floorplan and scan targets
+checks: $(FLOW_DIR)/6_dplace.odb $(FLOW_DIR)/1_synth.v
+	@mkdir -p $(FLOW_DIR)/reports
+	python3 scripts/vt_share.py $(FLOW_DIR)/1_synth.v | tee $(FLOW_DIR)/reports/vt_share.rpt
+	python3 scripts/vt_share.py $(FLOW_DIR)/6_dplace.v | tee -a $(FLOW_DIR)/reports/vt_share.rpt
+	STAGE_INPUT=$(FLOW_DIR)/6_dplace.odb $(PNR_RUN) scripts/check_constraints.tcl 2>&1 | tee $(FLOW_DIR)/reports/6_check_constraints.rpt
+	STAGE_INPUT=$(FLOW_DIR)/6_dplace.odb $(PNR_RUN) scripts/check_floorplan.tcl 2>&1 | tee $(FLOW_DIR)/reports/6_check_floorplan.rpt
+
+# Continuous integration: the flow through legal placement, and its checks
+ci-flow: checks
+
+# Each check must fail on a broken input of its own
+CASES_DIR := $(FLOW_DIR)/cases
+check-cases: $(FLOW_DIR)/6_dplace.odb
+	@mkdir -p $(CASES_DIR)
+	tests/cases/slvt_heavy.sh $(CASES_DIR)/slvt_heavy.v
+	! python3 scripts/vt_share.py $(CASES_DIR)/slvt_heavy.v > $(CASES_DIR)/vt_share.log
+	grep -q "FAIL vt_share" $(CASES_DIR)/vt_share.log
+	STAGE_INPUT=$(FLOW_DIR)/6_dplace.odb $(PNR_RUN) tests/cases/break_floorplan.tcl > $(CASES_DIR)/break.log 2>&1
+	! STAGE_INPUT=$(CASES_DIR)/broken.odb $(PNR_RUN) scripts/check_floorplan.tcl > $(CASES_DIR)/check_floorplan.log 2>&1
+	for item in keepout_cells macro_orient pin_sides scan_chains; do \
+	    grep -q "FAIL $$item" $(CASES_DIR)/check_floorplan.log || { echo "check_floorplan passed $$item"; exit 1; }; done
+	! STAGE_INPUT=$(CASES_DIR)/broken.odb CHECK_SDC=tests/cases/broken_constraints.sdc \
+	    $(PNR_RUN) scripts/check_constraints.tcl > $(CASES_DIR)/check_constraints.log 2>&1
+	for item in constraint_match constrained supply_pins; do \
+	    grep -q "FAIL $$item" $(CASES_DIR)/check_constraints.log || { echo "check_constraints passed $$item"; exit 1; }; done
+	@echo "check-cases: every check failed on its broken input"

@@ -1,0 +1,228 @@
+.. ---------------------------------------------------------------------------
+.. floorplan.rst  Outline, macro columns, pins, power grid and scan
+.. ---------------------------------------------------------------------------
+
+=========
+Floorplan
+=========
+
+1. Arrangement
+==============
+
+Data flows from the west pins to the east pins. The twenty register files stand
+east of the monitor as two back-to-back column pairs, the data buffer pair
+(two columns of four 128x64 macros) and, nearer the east edge, the header
+store pair (two columns of six 64x64 macros). Every pin of a register file is
+on its west edge on M4, so the west column of each pair is placed as drawn
+(R0) and faces west, and the east column is mirrored (MY) and faces east. The
+data pair thus faces the lane bands on one side and the channel between the
+pairs on the other, and the header pair faces that channel and the output
+strip along the east edge.
+
+Bank *b* of the header store takes rows 1.5 *b* to 1.5 *b* + 1.5 of its pair,
+counted from the south, so lane *b* writes the bank at its own height. Data
+column *c* (DWs 2 *c* and 2 *c* + 1) stands in row *c* / 2 of its pair. Both
+column pairs are centred on the core height. The monitor is centred at 40% of
+the die width from the west edge and at half the height, inside a keep-out of
+5 um on every side.
+
+The scripts find every object by query, so the arrangement follows the RTL's
+instance names. The figures below come from run 4 of the run records.
+
+2. Sizes
+========
+
+The macro sizes and the strips between them are listed below. A pin channel is
+a band without rows in front of the pins of a column, and the strips hold
+logic.
+
+.. table:: Columns, channels and strips
+
+   ===========================  ============  =====================================
+   Item                         Size (um)     Source
+   ===========================  ============  =====================================
+   64x64 macro                  8.36 x 28     kit LEF
+   128x64 macro                 8.36 x 33.6   kit LEF
+   Header column pitch          28.032        28 rounded up to the 0.048 M4 grid
+   Header column height         168.192       six macros
+   Data column height           134.4         four macros
+   Pair width                   16.72         two columns back to back
+   Pin channel                  2.16          40 sites, see below
+   End halo                     1.08          four rows above and below a column
+   Middle strip                 5.40          hold buffers of two facing columns
+   East strip                   8.64          output registers
+   Keep-out                     22 x 22       monitor of 12 um and 5 um around it
+   ===========================  ============  =====================================
+
+The pin channel comes from pin access. A 64x64 macro has 208 signal pins and a
+128x64 macro 210, every 0.096 um on M4, so every other M4 track ends in a pin.
+Each pin leaves on its own M4 track and drops to M3 or M5 before the first
+cell row. The 2.16 um channel holds 60 M3 and 45 M5 tracks, so the drops of one
+macro can be staggered with about two pins to a vertical track, and the M4
+stubs stay clear of the cells' own M1 and M2 pin access.
+
+The middle strip serves the data column that faces east and the header column
+that faces west. Each register file input needs about five hold buffers near
+its pin on this kit, and the two columns have 1,448 inputs. At 0.058 um2 for
+each BUFx2 and 52% utilization that is 810 um2, or 4.8 um over the column
+height, so the strip is 5.4 um (100 sites).
+
+The east strip holds the 1,314 output flops (host_hdr_data, host_hdr_valid,
+host_rd_data and the pointers) and their lane rotation. At 0.36 um2 for each
+scan flop and 0.1 um2 of logic for each bit, 610 um2 at 52% is 6.7 um over the
+height of the header column, so the strip is 8.64 um (160 sites) with room for
+the output buffers.
+
+3. Outline
+==========
+
+The outline is sized so that the synthesized cells, with every flop counted at
+the area of its scan twin, fill 52% of the core area that the macro pairs with
+their channels and end halos and the monitor keep-out leave free. The blocked
+area of a pair is its width plus two pin channels times its column height plus
+two end halos.
+
+.. table:: Outline arithmetic, run 4
+
+   ===========================================  ===============
+   Item                                         Value
+   ===========================================  ===============
+   Cells after synthesis                        40,349
+   Flops swapped to scan flops                  10,370
+   Cell area with scan flops                    6,871.3 um2
+   Free area at 52%                             13,214.0 um2
+   Header pair, (16.72 + 4.32) x 170.352        3,584.2 um2
+   Data pair, (16.72 + 4.32) x 136.56           2,873.2 um2
+   Monitor keep-out, 22 x 22                    484.0 um2
+   Core area needed                             20,155.4 um2
+   ===========================================  ===============
+
+With a core margin *m* of 1.08 um on every side and a die of *W* by 1.5 *W*,
+the core area is (*W* - 2 *m*)(1.5 *W* - 2 *m*). Solving for the area above
+and rounding the core up to whole sites and to an even number of rows gives
+the outline below.
+
+.. table:: Outline, run 4
+
+   ===============================  ======================
+   Item                             Value
+   ===============================  ======================
+   Die                              117.720 x 176.580 um
+   Core                             115.560 x 174.420 um
+   Core area                        20,156.0 um2
+   Free area                        13,214.5 um2
+   Utilization of the free area     52.00%
+   Monitor centre                   47.088, 88.240 um
+   Keep-out                         36.088 to 58.088 um in x
+   Data pair, west edge             62.640 um
+   Header pair, west edge           89.100 um
+   Lane band east of the keep-out   2.39 um
+   ===============================  ======================
+
+The macros are placed from the east edge inwards, so the space between the
+keep-out and the data pair's pin channel is what remains. It must not be
+negative, and the floorplan script stops if it is.
+
+4. Pins
+=======
+
+The pins of each edge are spread evenly over the core length in the order
+given below, each on a track of its layer.
+
+.. table:: Pins by edge
+
+   ======  ========  =============================================================
+   Edge    Layers    Order
+   ======  ========  =============================================================
+   West    M4        dl_dw_valid[i] and dl_data of DW i, DW 0 to 7 from the south,
+                     then dl_valid, clk, rst_n, dl_ready, then DW 8 to 15
+   East    M4, M6    header lane 0, lane 1, the data buffer ports (host_hdr_ready,
+                     host_rd_*, host_free_*, host_data_wr_ptr), lane 2, lane 3;
+                     each lane is host_hdr_valid[j] and its 192 data bits
+   North   M5        cfg_cmd_*, then cfg_rsp_*, from 10% to 55% of the width
+   South   M5        scan_in[k] and scan_out[k] at the foot of chain k's stripe;
+                     mon_clk, mon_rst_n, scan_en and test_mode with chain 15
+                     below the monitor
+   ======  ========  =============================================================
+
+Signals route on M2 to M7. Nothing is routed above M7, which the chip's M8 and
+M9 supply grid needs.
+
+5. Power grid
+=============
+
+The standard cells take their supply from M1 and M2 rails along the rows. Rails
+end where the rows end, at the pin channels, at the end halos and at the
+keep-out, so no grid shape below M5 lies in the keep-out. Rows stop half a row
+and four sites short of the keep-out, because the grid drops a rail that runs
+within spacing of the keep-out's routing blockage and would leave the cells on
+it unconnected.
+
+.. table:: Supply straps
+
+   =====  ===========  ===========  ==========  ==============================
+   Layer  Width (um)   Pitch (um)   Direction   Joined to
+   =====  ===========  ===========  ==========  ==============================
+   M1     0.018        rows         horizontal  M2 rails
+   M2     0.018        rows         horizontal  M5 straps
+   M5     0.12         5.40         vertical    M6 straps
+   M6     0.288        5.40         horizontal  M7 straps
+   M7     0.544        10.80        vertical    block supply pins
+   =====  ===========  ===========  ==========  ==============================
+
+The M7 straps are the block's supply pins, which the chip's M8 straps feed.
+One VDD and VSS pair of M7 straps is centred on the monitor, so that its M6
+supply pins drop straight onto straps that the chip feeds. The M5 and M6
+straps stop at the monitor's outline, so none runs past its M5 signal pins. Over each register
+file a macro grid adds M5 straps every 2.16 um across its M4 supply pins and
+joins them to the M6 straps. The M6 to M7 vias use a cut pitch of 0.34 by
+0.08 um, because the default array puts V6 cuts 34 nm apart where the rules
+ask for 45.
+
+6. Scan
+=======
+
+The flops are swapped for the kit's scan flops once the floorplan stands. The
+scan flops have QN only, like the flops that synthesis uses, so their pins map
+one to one. After global placement the flops are stitched into 16 chains by
+place. The core is cut into 16 stripes west to east, each with as many flops as
+its chain, and a chain runs north through the western half of its stripe and
+back south through the eastern half, so it starts and ends near its pins on
+the south edge. The chain lengths differ by one flop at most (648 or 649 flops
+in run 4).
+
+The 41 monitor domain flops follow at the end of chain 15 behind a lockup
+latch (DLLx1, open while clk is low), nearest first. No chain ends on the first
+stage of a synchronizer. The four flops of the two reset synchronizers need an
+asynchronous reset, which no scan flop of the kit has, so they stay out of
+the chains.
+
+.. table:: Flops outside the scan chains
+
+   ====================================  ===================
+   Instance                              Cell
+   ====================================  ===================
+   u_core_reset_sync.meta                DFFASRHQNx1
+   u_core_reset_sync.stable              DFFASRHQNx1
+   u_mon_reset_sync.meta                 DFFASRHQNx1
+   u_mon_reset_sync.stable               DFFASRHQNx1
+   ====================================  ===================
+
+7. Checks
+=========
+
+The floorplan check holds the placed design to the figures above. It fails
+in any of these cases:
+
+* the outline's height over width is off 1.5 by 0.01 or more;
+* the placed cells fill less than 51% or more than 64% of the free area
+  (placement adds buffers);
+* a cell lies in the keep-out, the keep-out lacks its placement blockage or
+  its M1 to M4 routing blockages, or a supply shape on M1 to M4 lies in it;
+* a supply shape comes within 0.1 um of a monitor signal pin;
+* a macro is not fixed, leaves the core, overlaps another, stands west of the
+  keep-out or faces away from its channel;
+* a port is on the wrong edge, or the west DWs are out of order;
+* anything is routed or drawn above M7;
+* the chains are not 16, do not reach their outputs, are inverted on the way,
+  differ by more than one flop or leave a scan flop out.

@@ -1,0 +1,17 @@
+# -----------------------------------------------------------------------------
+# global_place.tcl  Timing-driven global placement and scan stitching
+# -----------------------------------------------------------------------------
+
+source flow/load.tcl
+
+set_dont_use $::env(DONT_USE_CELLS)
+set_dont_use {DFFHQx4_ASAP7_75t_* DHL* DLL*}
+
+global_placement -timing_driven -routability_driven -density $place_density
+
+source flow/scan_stitch.tcl
+
+estimate_parasitics -placement
+report_worst_slack -max
+report_tns
+save_stage 5_gplace

@@ -1,0 +1,87 @@
+# -----------------------------------------------------------------------------
+# settings.tcl  Flow settings by stage
+# -----------------------------------------------------------------------------
+
+# =============================================================================
+# Libraries and design
+# =============================================================================
+
+set top_module      acanthus_tlp
+set site_name       asap7sc7p5t
+set tap_master      TAPCELL_ASAP7_75t_R
+set monitor_master  thermal_process_monitor
+set header_master   fakeregfile_64x64
+set data_master     fakeregfile_128x64
+
+# =============================================================================
+# Floorplan
+# =============================================================================
+
+set target_utilization   0.52
+set aspect_ratio         1.5
+set core_margin          1.08
+set row_height           0.27
+set site_width           0.054
+
+# Monitor and its keep-out
+set monitor_x_fraction   0.40
+set monitor_y_fraction   0.50
+set monitor_keepout      5.0
+
+# Macro columns, from the east edge inwards. The pin channel is the row-free
+# band in front of the pins of each column; the strips hold logic.
+set macro_pin_channel    2.16
+set macro_end_halo       1.08
+set middle_strip         5.40
+set east_strip           8.64
+set header_pitch         28.032
+set data_pitch           33.600
+
+# Pin grids of the kit's layers
+set m4_pitch             0.048
+set m4_offset            0.012
+set m5_pitch             0.048
+set m5_offset            0.012
+set m6_pitch             0.064
+set m6_offset            0.016
+
+# =============================================================================
+# Taps
+# =============================================================================
+
+set tap_distance         25
+
+# =============================================================================
+# Power grid
+# =============================================================================
+
+set rail_width           0.018
+set m5_strap_width       0.12
+set m5_strap_spacing     0.072
+set m5_strap_pitch       5.40
+set m5_strap_offset      0.30
+set m6_strap_width       0.288
+set m6_strap_spacing     0.096
+set m6_strap_pitch       5.40
+set m6_strap_offset      0.513
+set m7_strap_width       0.544
+set m7_strap_spacing     0.608
+set m7_strap_pitch       10.80
+set m7_strap_offset      1.20
+set sram_strap_pitch     2.16
+
+# =============================================================================
+# Scan
+# =============================================================================
+
+set scan_chain_count     16
+set monitor_chain        15
+set lockup_master        DLLx1_ASAP7_75t_R
+
+# =============================================================================
+# Placement
+# =============================================================================
+
+set signal_layers        M2-M7
+set clock_layers         M4-M7
+set place_density        0.62

@@ -1,0 +1,50 @@
+.. ---------------------------------------------------------------------------
+.. runs.rst  Table of implementation runs
+.. ---------------------------------------------------------------------------
+
+====
+Runs
+====
+
+1. Table
+========
+
+Each row is one run of the flow on the full design. Timing is at the slow
+corner with 5% OCV and 30 ps of setup uncertainty, with ideal clocks before
+the clock tree. Hold is the ideal-clock figure and says little before the
+tree. Overflow is that of a global route made for the congestion figure.
+Area is the placed area of cells, taps and macros.
+
+.. table:: Runs
+
+   ===  =================  ========  =========  ========  ========  =====  ===========  ===============================
+   Run  Stage reached      WNS (ps)  TNS (ps)   Hold      Overflow  DRC    Area (um2)   Decided
+   ===  =================  ========  =========  ========  ========  =====  ===========  ===============================
+   1    detailed place     -142.1    -2,814.5   not kept  not run   n/a    12,282       synthesis must not credit the
+                                                                                        clock tree to input ports
+   2    detailed place     +8.7      0.0        -183.9    0         n/a    12,340       outline and arrangement
+   3    detailed place     -64.3     -159.4     not kept  0         n/a    12,559       timing repair after detailed
+                                                                                        placement
+   4    detailed place     +44.9     0.0        -184.9    0         n/a    12,556       reference placement of the
+                                                                                        updated RTL
+   ===  =================  ========  =========  ========  ========  =====  ===========  ===============================
+
+2. Lane count
+=============
+
+The RTL of run 4 was synthesized for each accepted lane count with the same
+script and settings. Areas are those of synthesis, and the register files and
+the monitor add 5,097.4 um2 to each.
+
+.. table:: Synthesis by lane count
+
+   =====  ======  =========  ================  ===============
+   LANES  Cells   Registers  Cell area (um2)   SLVT share
+   =====  ======  =========  ================  ===============
+   3      38,137  9,655      5,786.1           2.0%
+   4      40,349  10,374     6,115.4           2.1%
+   5      48,000  11,765     7,459.2           1.9%
+   =====  ======  =========  ================  ===============
+
+Placement of run 4 added 11% to the cell count (repair buffers and the buffers
+behind the tie cells), without the 4,430 taps and end caps.
