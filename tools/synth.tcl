@@ -47,7 +47,7 @@ set_dont_touch [get_cells -hierarchical -filter "ref_name =~ ICG*"]
 # Synthesis
 # =============================================================================
 
-synthesize -effort high
+synthesize -effort high -stages $::env(SYNTH_DIR)/stages
 
 report_results                  > $::env(SYNTH_DIR)/synth_results.rpt
 report_cell_usage               > $::env(SYNTH_DIR)/synth_cells.rpt

@@ -10,3 +10,8 @@ PICTURE_TOOL := QT_QPA_PLATFORM=offscreen openroad
 SYNTH_RUN = $(SYNTH_TOOL) tools/synth.tcl
 PNR_RUN   = $(PNR_TOOL) -no_init -exit
 PICTURE_RUN = $(PICTURE_TOOL) -no_init -exit
+
+# Equivalence and simulation checks
+SIM_TOOL  := poppy
+EQUIV_RUN  = tools/equiv.sh
+SIM_RUN    = $(SIM_TOOL) sim -nospecify --threads 4 --build-threads 4
