@@ -31,13 +31,33 @@ set y [$shape yMin]
 odb::dbBox_destroy $shape
 odb::dbBox_create $pin $layer 0 $y 100 [expr {$y + 24}]
 
-# A chain cut open
-foreach inst [$block getInsts] {
-    if {[string match SDFH* [[$inst getMaster] getName]] && [[$inst findITerm SI] getNet] ne "NULL"} {
-        [$inst findITerm SI] disconnect
-        break
-    }
+# Chain 7 cut open in the middle, chain 3 leaving past its scan_en gate
+set stream [open $::env(FLOW_DIR)/scan_chains.txt]
+set members {}
+foreach line [split [read $stream] "\n"] {
+    lassign [split $line "\t"] chain name
+    if {$chain eq "7"} { lappend members $name }
 }
+close $stream
+set victim [$block findInst [lindex $members [expr {[llength $members] / 2}]]]
+[$victim findITerm SI] disconnect
+
+set gate [$block findInst scan_out_gate_3]
+set chain_end [[$gate findITerm A] getNet]
+set port [$block findBTerm "scan_out\[3\]"]
+$port disconnect
+$port connect $chain_end
+
+# The top header macro 48 nm nearer the one below, inside M4 spacing
+set top {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $header_master} continue
+    if {$top eq "" || [[$inst getBBox] yMin] > [[$top getBBox] yMin]} { set top $inst }
+}
+lassign [$top getLocation] x y
+$top setPlacementStatus PLACED
+$top setLocation $x [expr {$y - [microns 0.048]}]
+$top setPlacementStatus FIRM
 
 # A cell off its supply
 foreach inst [$block getInsts] {

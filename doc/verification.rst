@@ -1,0 +1,155 @@
+.. ---------------------------------------------------------------------------
+.. verification.rst  Checks of the netlists beside sign-off
+.. ---------------------------------------------------------------------------
+
+=====================
+Netlist verification
+=====================
+
+1. Checks
+=========
+
+Three checks follow the flow as far as legal placement. The placed netlist is
+proved equal to the RTL in functional mode, every scan chain of the placed
+netlist is shifted in the simulator, and the RTL and the synthesized netlist
+are simulated from an unknown state through both resets. Each check has a
+make target and a second target that runs it on a broken input and passes only
+if the check fails there. The targets are listed in the table below.
+
+.. table:: Make targets
+
+   =================  ======================  ==========================================
+   Target             Design                  Passes when
+   =================  ======================  ==========================================
+   ``equiv``          placed netlist          the equivalence checker exits 0
+   ``scan-sim``       placed netlist          all 16 chains give the expected stream
+   ``xcheck``         RTL, synthesized        no control output is unknown after reset
+   ``xcheck-placed``  placed netlist          as ``xcheck``
+   ``equiv-case``     one gate swapped        the checker exits 1 (not equivalent)
+   ``scan-sim-case``  one scan link tied low  chain 7 fails and the other 15 pass
+   ``xcheck-case``    one reset removed       ``cfg_cmd_ready`` is unknown after reset
+   =================  ======================  ==========================================
+
+``verif`` runs the first three checks and ``verif-cases`` the three cases. The
+placed netlists are written from the placement database into
+``build/verif/netlist``, and every result goes below ``build/verif``.
+
+2. Equivalence
+==============
+
+The reference is the RTL as read by synthesis, one flat design with the
+register files, the monitor and the clock gate cells as boxes compared at their
+pins. The netlist is the placed design after scan stitching and repair, written
+without tap cells. The proof is run under the conditions below.
+
+* ``scan_en`` and ``test_mode`` are held at 0.
+* ``scan_out`` is removed from both designs. The RTL ties it to 0, while the
+  placed netlist drives it from the chains.
+* Both clocks (``clk`` and ``mon_clk``) are listed. The glitch and crossing
+  rule is off, because it cannot be kept with two clocks.
+* Registers are matched freely, and every power-up state of the netlist must
+  behave as some power-up state of the RTL.
+* An unknown value of the RTL may be matched by any value. The RTL reads past
+  the end of small arrays in the control registers and the boundary search,
+  where synthesis is free to choose.
+* The stage files of the flow's own synthesis run guide the search. Without
+  them no proof is found.
+* The run has a wall-clock budget of 600 s and 4 threads.
+
+Only a proof passes. An answer of "not equivalent", an undecided search, a run
+over budget or a refused input all fail ``equiv``. In ``equiv-case`` the first
+two-input AND gate of the netlist becomes an OR gate, and the case passes only
+on a verdict of "not equivalent" (exit 1), not on any other failure.
+
+3. Scan shift
+=============
+
+The placed netlist is simulated in shift mode, with ``scan_en`` and
+``test_mode`` at 1, ``clk`` and ``mon_clk`` driven from one 100 MHz clock, and
+both resets released. Each of the 16 chains gets its own pseudo-random stream
+on ``scan_in`` for as many cycles as the longest chain has flops, plus 256.
+
+The expected length and polarity of each chain come from the flow's list of
+chain members, checked against the cells of the netlist. Every scan flop of
+the kit has a QN output only and inverts, so a chain with an odd number of
+flops inverts its stream. The lockup latch in chain 15 adds no cycle, because
+it passes the last core bit while ``clk`` is low. Once a chain of *n* flops has
+filled, ``scan_out`` must equal the stream given *n* cycles before, inverted
+for odd *n*, and 256 bits of every chain are compared.
+
+The cells are the kit's own behavioural models. The kit gives them for the
+regular threshold only, and the low and super-low threshold cells are copies
+renamed at run time, which is sound because the three flavours share one
+function. Delays and timing checks are off.
+
+4. Reset from an unknown start
+==============================
+
+Every register and memory starts unknown, and the inputs are idle (no valid
+on any input stream, ``host_hdr_ready`` and ``cfg_rsp_ready`` at 1, all data 0,
+``scan_en`` and ``test_mode`` at 0). The sequence is given below.
+
+.. table:: Reset sequence
+
+   ==================  ====================================================
+   Time (clk cycles)   Action
+   ==================  ====================================================
+   0                   ``rst_n`` and ``mon_rst_n`` low, both clocks running
+   40                  ``mon_rst_n`` released, between ``clk`` edges
+   47                  ``rst_n`` released, between ``clk`` edges
+   47 to 447           outputs sampled at every falling ``clk`` edge
+   ==================  ====================================================
+
+The sampled outputs are ``dl_ready``, ``host_hdr_valid``, ``host_rd_ready``,
+``host_rd_valid``, ``host_free_ready``, ``host_data_wr_ptr``,
+``cfg_cmd_ready``, ``cfg_rsp_valid`` and ``scan_out``. A single unknown or
+high-impedance bit in any sample fails the check. The 40 cycles of reset span
+four ``mon_clk`` cycles, and the 400 cycles after it cover the 64-cycle hold-off
+of the monitor trim request (acanthus-tlp interface, Section 5).
+
+In the synthesized netlist ``scan_out`` is a constant. In the placed netlist it
+follows the last flop of each chain in functional mode too, and most of those
+flops have no reset, so ``xcheck-placed`` fails on ``scan_out`` for as long as
+the chain ends are not gated. It is kept apart from ``xcheck`` for that reason.
+
+5. What is not checked
+======================
+
+The checks leave the following to sign-off or to no one.
+
+* Timing of every kind, including the shift path, the lockup latch and the
+  clock gates. All simulations run without delays.
+* Capture mode and test coverage. The shift shows that each chain connects
+  ``scan_in`` to ``scan_out`` with the expected length and polarity, not that
+  the flops sit in the listed order, nor that every flop is in a chain.
+* Glitches on clocks and resets, and the crossings between ``clk`` and
+  ``mon_clk``, which the equivalence proof does not look at.
+* ``scan_out`` in functional mode, which the proof removes.
+* Unknown values on data outputs (``host_hdr_data``, ``host_rd_data``,
+  ``cfg_rsp_data``), and any output under traffic. Only idle inputs are
+  applied after reset.
+* Netlists after the clock tree and routing. The checks stop at legal
+  placement.
+
+6. Run times
+============
+
+The times below were taken with 4 threads on the 15-core build machine, with
+the flow already up to date.
+
+.. table:: Run times
+
+   =================  ==========
+   Target             Wall time
+   =================  ==========
+   ``equiv``          25 s
+   ``equiv-case``     100-120 s
+   ``scan-sim``       2 s
+   ``scan-sim-case``  2 s
+   ``xcheck``         1 s
+   ``xcheck-case``    1 s
+   =================  ==========
+
+Writing the two placed netlists takes under a second. From a clean build
+folder, synthesis and placement followed by every target above took about
+four minutes.
