@@ -22,9 +22,9 @@ covers it.
    ====  ======================================  ========  ============================================  ==========================
    ID    Failing case                            Severity  Fix                                           Covered by
    ====  ======================================  ========  ============================================  ==========================
-   R1    A beat with five or six starts holds    serious   Three-entry beat queue after stage 1, a       latency, framing
-         stage 2 a second cycle while the next             hold moves only its read pointer, and
-         beat is accepted with no free place,              ``dl_ready`` is set from its free entries
+   R1    A beat with five or six starts holds    serious   A skid entry behind the input register and    latency, framing
+         stage 2 a second cycle while the next             the decoded head register, with ``dl_ready``
+         beat is accepted with no free place,              set from their free entries
          so a beat is lost
    R2    A registered ``host_hdr_ready`` or      serious   Both ready inputs drive the output hold and   backpressure, workload
          ``cfg_rsp_ready`` repeats or drops a              the store read address directly, and an
@@ -72,8 +72,8 @@ covers it.
          then decoded as a header, and the                 unit with a command word (interface
          command stream has the same gap                   specification, Section 5)
    S2    Back-to-back 3-DW TLPs hold stage 2     serious   Store path shortened to nine cycles from      latency
-         in four beats running and push a                  pins to pins, so the worst queue wait of
-         header to 15 cycles                               five cycles still meets 14
+         in four beats running and push a                  pins to pins and a shorter beat queue, so
+         header to 15 cycles                               the worst case is 12 cycles
    S3    A host read of the row that the packer  serious   The macro model returns unknown data for the  backpressure, random
          writes relies on a collision rule that            whole row, and the data store returns the
          no kit model supports                             row from the packer's staging register

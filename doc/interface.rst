@@ -87,9 +87,10 @@ low, the lanes hold their headers and may add newly available ones in the
 lanes above the valid ones. ``host_hdr_ready`` and ``cfg_rsp_ready`` are not
 registered. They drive the output hold and the store read address directly
 within their budgets, because a registered ready would repeat or drop a
-transfer. A header is on the lanes nine cycles after the beat that holds its
-last header DW was accepted, with the store empty and the host ready, and at
-most 14 cycles after it under any traffic with the store empty.
+transfer. A header is on the lanes at most nine cycles after the beat that
+holds its last header DW was accepted, with the store empty, the host ready
+and the beat taking one cycle in stage 2, and at most 14 cycles after it under
+any traffic with the store empty.
 
 2.2 Data buffer
 ---------------

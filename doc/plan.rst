@@ -284,8 +284,8 @@ when its headers are complete in that beat and in the next one.
    Stage  Work
    =====  ==========================================================================
    0      beat captured in the input register at the west pins
-   1      per-position decode into the beat queue: for each DW position the size of
-          the element starting there and the next header position
+   1      per-position decode into the head register: for each DW position the
+          size of the element starting there and the next header position
    2      start chain from the carry, up to ``LANES`` starts, carry for the next
           beat, payload mask
    3, 4   extraction in two rotator halves, OHC-A and OHC-C aligned
@@ -296,7 +296,9 @@ when its headers are complete in that beat and in the next one.
    =====  ==========================================================================
 
 A header is therefore on the east pins nine cycles after the beat that holds
-its last header DW was accepted, with the store empty and the host ready.
+its last header DW was accepted, with the store empty and the host ready. A
+header taken with the next beat as look-ahead (Section 5.5) is on the pins
+eight cycles after that next beat when it follows at once.
 
 5.3 Start chain and carry
 -------------------------
@@ -305,18 +307,21 @@ Stage 2 is the only loop that must close in one cycle. It holds the carry,
 which is the number of DWs still to skip before the next element, and the
 count of prefixes seen at the end of the last beat. Stage 1 has already
 resolved, for every DW position, the position of the next header DW0 after a
-TLP starting there, with NOPs and prefixes skipped, so stage 2 is a chain of
-``LANES`` one-hot hops and the carry update. A carry that spans many beats of
-payload falls by the number of valid DWs in each beat.
+TLP starting there, with NOPs and prefixes skipped. From these it also builds
+the later starts and the carry out for every possible entry position, so
+stage 2 only selects one row of those tables by the entry position that the
+carry gives. A carry that spans many beats of payload falls by the number of
+valid DWs in each beat.
 
 5.4 Beat queue and holds
 ------------------------
 
-Stage 1 writes into a beat queue of three entries, and stage 2 reads from it. A
-beat that holds more than ``LANES`` headers stays in stage 2 for another cycle,
-which moves only the queue's read pointer. ``dl_ready`` is a register set from
-the queue's free entries, so a beat accepted while stage 2 holds always has a
-place.
+The beat queue is the decoded head register of stage 1 and one raw skid
+entry behind the input register. A beat that holds more than ``LANES``
+headers stays in stage 2 for another cycle. ``dl_ready`` is a register set
+from the free entries, so a beat accepted while stage 2 holds always has a
+place. A queue of three decoded entries, as first planned, would let a beat
+wait longer and was not needed for throughput.
 
 5.5 Headers that span beats
 ---------------------------
@@ -325,9 +330,9 @@ Extraction takes the headers of each beat in that beat's slot. A header that
 runs into the next beat is extracted with that beat as look-ahead when the
 next beat is present in stage 1 and the current beat is full. Otherwise the
 other headers of the slot go ahead, and the split header is completed from a
-carry-over register, which keeps the last eleven DWs of the stream (four
-prefixes and seven header DWs), and extracted in the slot of the beat that
-completes it. The same register serves a header spread over several short
+carry-over register of six DWs and extracted in the slot of the beat that
+completes it. Prefix contents are never carried, so the register holds only
+the base header and the OHC words up to OHC-C. OHC-E words are never read. The same register serves a header spread over several short
 beats and prefixes that end a beat. Only such a header can add a header to
 the next slot, and if that slot is then full the slot takes a second cycle.
 This follows an idle gap or a short beat, so sustained throughput is unchanged.
@@ -335,11 +340,12 @@ This follows an idle gap or a short beat, so sustained throughput is unchanged.
 5.6 Lanes and banks
 -------------------
 
-With four lanes the *k*-th TLP of the block goes to lane *k* mod 4 and to bank
-*k* mod 4, so lane *k* always writes bank *k*. With three lanes a rotation on
-the write side maps lanes to banks. With five lanes a queue of three headers
-stands in front of the banks, and stage 2 takes no more starts than the banks
-and that queue can absorb.
+The *k*-th TLP of the block goes to lane *k* mod ``LANES`` and to bank *k*
+mod 4. With four lanes lane *k* therefore always writes bank *k*. With three
+lanes a rotation on the write side maps lanes to banks. With five lanes, as
+built, a queue of three headers stands in front of the banks, and stage 2
+takes no more starts than the banks and that queue can absorb (the excess
+over four headers a cycle, carried from cycle to cycle, never exceeds three).
 
 5.7 Payload packer
 ------------------
@@ -366,14 +372,16 @@ pins.
 --------------------------
 
 The worst latency with the store empty follows from the beat queue. A beat
-waits in the queue behind at most two beats that each take two cycles in stage
-2, and its own second cycle adds one, so a header can be delayed by at most
-five cycles against the nine of Section 5.2. The bound is 14 cycles, which is
-the controller's receive budget.
+waits behind at most one beat that takes two cycles in stage 2, and its own
+second cycle adds one, so a header issued in stage 2 is delayed by at most
+three cycles against the nine of Section 5.2, which gives 12. The bound is 14
+cycles, which is the controller's receive budget. The latency runs of the
+testbench measure the worst case, back-to-back 3-DW TLPs that start six, five,
+five and six TLPs in consecutive beats.
 
-With four lanes the input stalls only on a beat that starts more than four
-TLPs, and on the rare case of Section 5.5. Stalls for space are given in the
-interface specification.
+The input stalls only on a beat that starts more than ``LANES`` TLPs, and on
+the rare case of Section 5.5. Stalls for space are given in the interface
+specification.
 
 6. Memories
 ===========

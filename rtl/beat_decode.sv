@@ -53,12 +53,14 @@ module beat_decode (
     end
   end
 
-  // dw_valid is a thermometer here
+  // dw_valid is a thermometer here, so the first invalid DW gives the length
   always_comb begin
-    count = 5'd0;
+    logic [15:0] first_invalid;
+    first_invalid = ~dw_valid & {dw_valid[14:0], 1'b1};
+    count         = {dw_valid[15], 4'd0};
     for (int p = 0; p < 16; p++) begin
-      if (dw_valid[p])
-        count = 5'(p + 1);
+      if (first_invalid[p])
+        count = count | 5'(p);
     end
   end
 

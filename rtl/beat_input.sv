@@ -134,12 +134,17 @@ module beat_input (
   // ===========================================================================
   // Header and payload space
   // ===========================================================================
-  // Returns are registered on arrival because they come from the east side
-  // of the die; the one-cycle lag only keeps the counts high for a cycle.
+  // Returns are registered on arrival because they come from the east side of
+  // the die. The lag keeps the counts one cycle high, which is safe.
   logic [2:0]  taken_q;
   logic [11:0] freed_q;
   logic [8:0]  headers_allocated;
   logic [11:0] dws_allocated;
+  logic [8:0]  headers_allocated_next;
+  logic [11:0] dws_allocated_next;
+
+  assign headers_allocated_next = headers_allocated + 9'(issued_headers) - 9'(taken_q);
+  assign dws_allocated_next     = dws_allocated + 12'(issued_dws) - freed_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -150,17 +155,18 @@ module beat_input (
     end else begin
       taken_q           <= hdr_taken;
       freed_q           <= data_freed;
-      headers_allocated <= headers_allocated + 9'(issued_headers) - 9'(taken_q);
-      dws_allocated     <= dws_allocated + 12'(issued_dws) - freed_q;
+      headers_allocated <= headers_allocated_next;
+      dws_allocated     <= dws_allocated_next;
     end
   end
 
   // ===========================================================================
   // Ready
   // ===========================================================================
-  // Beats not yet counted: two between stage 2 and the counters, head, skid,
-  // input register, the beat that may be taken now and the one a new ready
-  // would admit.
+  // Beats not yet counted: the one between stage 2 and the counters, head,
+  // skid, input register, the beat that may be taken now and the one a new
+  // ready would admit. The payload count of a beat arrives a cycle after its
+  // slots, so one more beat is reserved.
   logic [2:0]  beats_in_flight;
   logic [1:0]  queue_next;
   logic        queue_room;
@@ -173,9 +179,9 @@ module beat_input (
   // A full queue with a beat still possible on the pins must not admit
   // another, because the head may hold for a second cycle.
   assign queue_room   = (queue_next != 2'd2) || !dl_ready;
-  assign header_room  = 12'(headers_allocated) + 12'(beats_in_flight) * 12'(HEADERS_PER_BEAT)
+  assign header_room  = 12'(headers_allocated_next) + 12'(beats_in_flight) * 12'(HEADERS_PER_BEAT)
                         <= 12'(HEADER_ENTRIES);
-  assign payload_room = 13'(dws_allocated) + 13'(beats_in_flight) * 13'(DWS_PER_BEAT)
+  assign payload_room = 13'(dws_allocated_next) + 13'(beats_in_flight) * 13'(DWS_PER_BEAT)
                         <= 13'(DATA_DWS);
 
   always_ff @(posedge clk) begin

@@ -53,12 +53,12 @@ module boundary_search #(
     return position;
   endfunction
 
-  function automatic logic [15:0] hop(input logic [15:0] from, input logic [15:0] table_row [16]);
+  function automatic logic [15:0] hop(input logic [15:0] from, input logic [15:0] rows [16]);
     logic [15:0] to;
     to = 16'd0;
     for (int p = 0; p < 16; p++) begin
       if (from[p])
-        to = to | table_row[p];
+        to = to | rows[p];
     end
     return to;
   endfunction
@@ -113,8 +113,8 @@ module boundary_search #(
   logic [15:0]  head_split;
   logic [2:0]   head_split_remaining [16];
 
-  assign raw_take        = raw_valid && !(head_valid && hold);
-  assign head_next_valid = (head_valid && hold) || raw_take;
+  assign raw_take        = raw_valid && !hold;
+  assign head_next_valid = hold || raw_take;
 
   always_ff @(posedge clk) begin
     if (!rst_n)
@@ -169,12 +169,10 @@ module boundary_search #(
   // ===========================================================================
   // Stage 2 state
   // ===========================================================================
-  logic [10:0] carry_end;
+  logic [10:0] carry_exit;
   logic [4:0]  carry_payload_begin;
   logic [1:0]  carry_trailer;
   logic [2:0]  carry_prefixes;
-  logic [4:0]  carry_count;
-  logic [4:0]  carry_threshold [16];
   logic [15:0] carry_at_or_after;
   logic        second_cycle;
   logic [15:0] resume_start;
@@ -231,7 +229,6 @@ module boundary_search #(
   // ---------------------------------------------------------------------------
   // Payload DWs of a TLP at each position
   // ---------------------------------------------------------------------------
-  // The payload thermometer is shifted to the payload start.
   logic [15:0] head_payload_mask [16];
 
   always_comb begin
@@ -287,7 +284,7 @@ module boundary_search #(
   // For every position, what the beat leaves behind if the chain ends there:
   // carry, payload start and split header state.
   typedef struct packed {
-    logic [10:0] tlp_end;
+    logic [10:0] exit;
     logic [15:0] next_at_or_after;
     logic [4:0]  payload_begin;
     logic [1:0]  trailer;
@@ -301,16 +298,17 @@ module boundary_search #(
 
   always_comb begin
     for (int p = 0; p < 16; p++) begin
-      logic signed [6:0] next_entry;
-      next_entry   = 7'(head_payload_dws[p][4:0]) + 7'(head_tail_offset[p]);
+      logic signed [11:0] exit_signed;
+      logic signed [5:0]  begin_offset;
+      exit_signed  = 12'(head_payload_dws[p]) + 12'(head_tail_offset[p]);
+      begin_offset = head_tail_offset[p] - 6'(head_trailer_dws[p]);
       end_value[p] = '0;
       if (!has_next[p]) begin
-        end_value[p].tlp_end       = head_payload_dws[p] + 11'(head_tail_offset[p]) + 11'(head_count);
+        end_value[p].exit          = (exit_signed > 12'sd0) ? exit_signed[10:0] : 11'd0;
         for (int i = 0; i < 16; i++) begin
-          end_value[p].next_at_or_after[i] = head_payload_dws[p][10:5] == 6'd0
-                                             && next_entry <= $signed(7'(i));
+          end_value[p].next_at_or_after[i] = exit_signed <= $signed(12'(i));
         end
-        end_value[p].payload_begin = 5'(p + 3) + 5'(head_extension_dws[p]);
+        end_value[p].payload_begin = (begin_offset > 6'sd0) ? 5'(begin_offset) : 5'd0;
         end_value[p].trailer       = head_trailer_dws[p];
         end_value[p].prefixes      = prefix_after[p];
         end_value[p].deferred      = deferred_position[p];
@@ -485,53 +483,45 @@ module boundary_search #(
   // ===========================================================================
   // Stage 2: carry
   // ===========================================================================
-  // The carry keeps the end of the open TLP counted from the start of the
-  // previous beat, and carry_threshold[i] is i plus that beat's length.
+  // The carry counts the DWs of the open TLP still to come at the start of
+  // the next beat.
   logic        carry_run_to_end;
-  logic [10:0] skip_end;
+  logic [10:0] skip_exit;
   logic [15:0] skip_at_or_after;
 
   assign carry_run_to_end = |(carry_at_or_after & head_dw_valid);
-  assign skip_end         = carry_end - 11'(carry_count) - 11'(head_count);
+  assign skip_exit        = carry_exit - 11'(head_count);
 
   always_comb begin
     for (int i = 0; i < 16; i++) begin
-      skip_at_or_after[i] = skip_end <= 11'(i);
+      skip_at_or_after[i] = skip_exit <= 11'(i);
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      carry_end           <= 11'd0;
+      carry_exit          <= 11'd0;
       carry_at_or_after   <= 16'hFFFF;
       carry_payload_begin <= 5'd0;
       carry_trailer       <= 2'd0;
       carry_prefixes      <= 3'd0;
-      carry_count         <= 5'd0;
-      for (int i = 0; i < 16; i++) begin
-        carry_threshold[i] <= 5'(i);
-      end
     end else if (head_valid && !hold) begin
-      carry_count <= head_count;
-      for (int i = 0; i < 16; i++) begin
-        carry_threshold[i] <= 5'(i) + head_count;
-      end
       if (exists[1]) begin
-        carry_end           <= chain_end.tlp_end;
+        carry_exit          <= chain_end.exit;
         carry_at_or_after   <= chain_end.next_at_or_after;
         carry_payload_begin <= chain_end.payload_begin;
         carry_trailer       <= chain_end.trailer;
         carry_prefixes      <= chain_end.prefixes;
       end else if (carry_run_to_end) begin
-        carry_end           <= 11'(head_count);
+        carry_exit          <= 11'd0;
         carry_at_or_after   <= 16'hFFFF;
         carry_payload_begin <= 5'd0;
         carry_trailer       <= 2'd0;
         carry_prefixes      <= entry_prefixes;
       end else begin
-        carry_end           <= carry_end - 11'(carry_count);
+        carry_exit          <= skip_exit;
         carry_at_or_after   <= skip_at_or_after;
-        carry_payload_begin <= (carry_payload_begin > carry_count) ? carry_payload_begin - carry_count : 5'd0;
+        carry_payload_begin <= (carry_payload_begin > head_count) ? carry_payload_begin - head_count : 5'd0;
       end
     end
   end
@@ -593,8 +583,8 @@ module boundary_search #(
 
   always_comb begin
     for (int i = 0; i < 16; i++) begin
-      carry_mask[i] = head_dw_valid[i] && (carry_threshold[i] >= carry_payload_begin)
-                      && (11'(carry_threshold[i]) + 11'(carry_trailer) < carry_end);
+      carry_mask[i] = head_dw_valid[i] && (5'(i) >= carry_payload_begin)
+                      && (11'(i) + 11'(carry_trailer) < carry_exit);
     end
   end
 
@@ -780,9 +770,11 @@ module boundary_search #(
 
   // Each lane keeps the number of the next header it will carry, so a lane
   // index needs no add in stage 3.
+  logic [3:0] pointer_sum;
+
+  assign pointer_sum = 4'(lane_pointer) + 4'(slot_count);
+
   always_ff @(posedge clk) begin
-    logic [3:0] pointer_sum;
-    pointer_sum = 4'(lane_pointer) + 4'(slot_count);
     if (!rst_n) begin
       lane_pointer <= 3'd0;
       for (int l = 0; l < LANES; l++) begin

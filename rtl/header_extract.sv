@@ -88,9 +88,9 @@ module header_extract (
     for (int i = 0; i < 10; i++) begin
       middle[i] <= coarse[i];
     end
-    middle_fine          <= lane_offset[1:0];
-    middle_index         <= lane_index;
-    middle_prefix_count  <= lane_prefix_count;
+    middle_fine           <= lane_offset[1:0];
+    middle_index          <= lane_index;
+    middle_prefix_count   <= lane_prefix_count;
     middle_payload_base   <= payload_base;
     middle_payload_before <= lane_payload_before;
     middle_shape          <= lane_shape;
