@@ -135,10 +135,38 @@ check-cases: $(FLOW_DIR)/6_dplace.odb
 	grep -q "FAIL vt_share" $(CASES_DIR)/vt_share.log
 	STAGE_INPUT=$(FLOW_DIR)/6_dplace.odb $(PNR_RUN) tests/cases/break_floorplan.tcl > $(CASES_DIR)/break.log 2>&1
 	! STAGE_INPUT=$(CASES_DIR)/broken.odb $(PNR_RUN) scripts/check_floorplan.tcl > $(CASES_DIR)/check_floorplan.log 2>&1
-	for item in keepout_cells macro_orient pin_sides scan_chains; do \
+	for item in keepout_cells macro_orient pin_sides scan_chains placed_drc; do \
 	    grep -q "FAIL $$item" $(CASES_DIR)/check_floorplan.log || { echo "check_floorplan passed $$item"; exit 1; }; done
+	grep -q "chain 3 reaches scan_out\[3\] through 0 scan_en gates" $(CASES_DIR)/check_floorplan.log \
+	    || { echo "check_floorplan passed the ungated chain"; exit 1; }
 	! STAGE_INPUT=$(CASES_DIR)/broken.odb CHECK_SDC=tests/cases/broken_constraints.sdc \
 	    $(PNR_RUN) scripts/check_constraints.tcl > $(CASES_DIR)/check_constraints.log 2>&1
 	for item in constraint_match constrained supply_pins; do \
 	    grep -q "FAIL $$item" $(CASES_DIR)/check_constraints.log || { echo "check_constraints passed $$item"; exit 1; }; done
 	@echo "check-cases: every check failed on its broken input"
+
+# =============================================================================
+# Further stages and checks
+# =============================================================================
+
+-include flow/backend.mk
+-include verif.mk
+
+# =============================================================================
+# Continuous integration
+# =============================================================================
+
+SIGNOFF_CONFIG := signoff/acanthus_tlp.toml
+SIGNOFF_CORES  ?= 4
+
+.PHONY: ci ci-function ci-early
+
+# Lock, design description, testbench and mutants on the RTL
+ci-function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out build/signoff/ci-function
+
+# Constraints and taps of the placed design in every mode and corner
+ci-early: $(FLOW_DIR)/6_dplace.def
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/6_dplace.def -j $(SIGNOFF_CORES) --out build/signoff/ci-early
+
+ci: ci-function ci-flow check-cases verif xcheck-placed verif-cases ci-early

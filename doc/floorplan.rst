@@ -27,7 +27,8 @@ the die width from the west edge and at half the height, inside a keep-out of
 5 um on every side.
 
 The scripts find every object by query, so the arrangement follows the RTL's
-instance names. The figures below come from run 4 of the run records.
+instance names. The figures below come from run 5 of the run records, the
+first placement at LANES = 5.
 
 2. Sizes
 ========
@@ -43,9 +44,10 @@ logic.
    ===========================  ============  =====================================
    64x64 macro                  8.36 x 28     kit LEF
    128x64 macro                 8.36 x 33.6   kit LEF
-   Header column pitch          28.032        28 rounded up to the 0.048 M4 grid
-   Header column height         168.192       six macros
-   Data column height           134.4         four macros
+   Header column pitch          28.080        585 M4 tracks, see below
+   Data column pitch            33.6          700 M4 tracks, macros abut
+   Header column height         168.48        six pitches
+   Data column height           134.4         four pitches
    Pair width                   16.72         two columns back to back
    Pin channel                  2.16          40 sites, see below
    End halo                     1.08          four rows above and below a column
@@ -53,6 +55,15 @@ logic.
    East strip                   8.64          output registers
    Keep-out                     22 x 22       monitor of 12 um and 5 um around it
    ===========================  ============  =====================================
+
+The macros of a column are stacked on whole M4 tracks of 0.048 um, so that
+every pin lies on a track. Each macro's M4 obstruction covers its full height
+and is wider than 25 nm, so the rules count it as wide metal, which needs
+72 nm of space to other M4. A 64x64 macro is 28 um tall, and a pitch of 584
+tracks (28.032 um) would leave only 32 nm, so the header pitch is 585 tracks
+(28.08 um), which leaves 80 nm. A 128x64 macro is exactly 700 tracks
+tall, so the data macros abut, and their obstructions touch without a gap
+that the router's checker would mark.
 
 The pin channel comes from pin access. A 64x64 macro has 208 signal pins and a
 128x64 macro 210, every 0.096 um on M4, so every other M4 track ends in a pin.
@@ -82,19 +93,19 @@ their channels and end halos and the monitor keep-out leave free. The blocked
 area of a pair is its width plus two pin channels times its column height plus
 two end halos.
 
-.. table:: Outline arithmetic, run 4
+.. table:: Outline arithmetic, run 5
 
    ===========================================  ===============
    Item                                         Value
    ===========================================  ===============
-   Cells after synthesis                        40,349
-   Flops swapped to scan flops                  10,370
-   Cell area with scan flops                    6,871.3 um2
-   Free area at 52%                             13,214.0 um2
-   Header pair, (16.72 + 4.32) x 170.352        3,584.2 um2
+   Cells after synthesis                        47,959
+   Flops swapped to scan flops                  11,664
+   Cell area with scan flops                    8,258.3 um2
+   Free area at 52%                             15,881.3 um2
+   Header pair, (16.72 + 4.32) x 170.64         3,590.3 um2
    Data pair, (16.72 + 4.32) x 136.56           2,873.2 um2
    Monitor keep-out, 22 x 22                    484.0 um2
-   Core area needed                             20,155.4 um2
+   Core area needed                             22,828.8 um2
    ===========================================  ===============
 
 With a core margin *m* of 1.08 um on every side and a die of *W* by 1.5 *W*,
@@ -102,22 +113,25 @@ the core area is (*W* - 2 *m*)(1.5 *W* - 2 *m*). Solving for the area above
 and rounding the core up to whole sites and to an even number of rows gives
 the outline below.
 
-.. table:: Outline, run 4
+.. table:: Outline, run 5
 
    ===============================  ======================
    Item                             Value
    ===============================  ======================
-   Die                              117.720 x 176.580 um
-   Core                             115.560 x 174.420 um
-   Core area                        20,156.0 um2
-   Free area                        13,214.5 um2
-   Utilization of the free area     52.00%
-   Monitor centre                   47.088, 88.240 um
-   Keep-out                         36.088 to 58.088 um in x
-   Data pair, west edge             62.640 um
-   Header pair, west edge           89.100 um
-   Lane band east of the keep-out   2.39 um
+   Die                              125.172 x 187.920 um
+   Core                             123.012 x 185.760 um
+   Core area                        22,850.7 um2
+   Free area                        15,903.2 um2
+   Utilization of the free area     51.9%
+   Monitor centre                   50.064, 93.936 um
+   Keep-out                         39.064 to 61.064 um in x
+   Data pair, west edge             70.092 um
+   Header pair, west edge           96.552 um
+   Lane band east of the keep-out   6.87 um
    ===============================  ======================
+
+Placement adds repair buffers, so the placed cells of run 5 (taps and end
+caps left out) fill 54.8% of the free area.
 
 The macros are placed from the east edge inwards, so the space between the
 keep-out and the data pair's pin channel is what remains. It must not be
@@ -173,11 +187,14 @@ it unconnected.
 The M7 straps are the block's supply pins, which the chip's M8 straps feed.
 One VDD and VSS pair of M7 straps is centred on the monitor, so that its M6
 supply pins drop straight onto straps that the chip feeds. The M5 and M6
-straps stop at the monitor's outline, so none runs past its M5 signal pins. Over each register
-file a macro grid adds M5 straps every 2.16 um across its M4 supply pins and
-joins them to the M6 straps. The M6 to M7 vias use a cut pitch of 0.34 by
-0.08 um, because the default array puts V6 cuts 34 nm apart where the rules
-ask for 45.
+straps stop at the monitor's outline, so none runs past its M5 signal pins,
+and the monitor's M6 supply pins take their M7 vias from the monitor's own
+macro grid alone. If the core's M6 straps crossed the monitor, the core
+grid's vias and the monitor grid's would stand 8 nm apart and break V6
+spacing. Over each register file a macro grid adds M5 straps every 2.16 um
+across its M4 supply pins and joins them to the M6 straps. The M6 to M7 vias
+use a cut pitch of 0.34 by 0.08 um, because the default array puts V6 cuts
+34 nm apart where the rules ask for 45.
 
 6. Scan
 =======
@@ -188,8 +205,14 @@ one to one. After global placement the flops are stitched into 16 chains by
 place. The core is cut into 16 stripes west to east, each with as many flops as
 its chain, and a chain runs north through the western half of its stripe and
 back south through the eastern half, so it starts and ends near its pins on
-the south edge. The chain lengths differ by one flop at most (648 or 649 flops
-in run 4).
+the south edge. The chain lengths differ by one flop at most (729 flops each
+in run 5).
+
+Each chain leaves through an AND2 gate whose other input is scan_en, so
+scan_out is 0 in functional mode, as the RTL ties it, and never unknown
+there. A flop with a synchronous reset at the end of the chain was not used,
+because its output would still change in functional mode and differ from
+the RTL.
 
 The 41 monitor domain flops follow at the end of chain 15 behind a lockup
 latch (DLLx1, open while clk is low), nearest first. No chain ends on the first
@@ -224,5 +247,8 @@ in any of these cases:
   keep-out or faces away from its channel;
 * a port is on the wrong edge, or the west DWs are out of order;
 * anything is routed or drawn above M7;
-* the chains are not 16, do not reach their outputs, are inverted on the way,
-  differ by more than one flop or leave a scan flop out.
+* the chains are not 16, do not reach their outputs through exactly one
+  scan_en gate, are inverted on the way, differ by more than one flop or
+  leave a scan flop out;
+* the router's checker finds any marker in the placed database, before any
+  signal is routed.

@@ -68,6 +68,9 @@ add_pdn_connect -grid monitor -layers {M6 M7} -cut_pitch {0.34 0.08}
 # The grid stops at routing blockages. M5 and M6 are blocked over the monitor
 # while the grid is built, so that no core strap runs past its signal pins,
 # and the blockages go again so that signal routes can reach those pins.
+# Without them the core's M6 straps cross the monitor, and its M6 to M7
+# connect stacks a second via array 8 nm from the monitor grid's, which
+# breaks V6 spacing. Only the monitor grid may place vias there.
 set grid_blockages {}
 foreach layer {M5 M6} {
     lappend grid_blockages [odb::dbObstruction_create $block [$tech findLayer $layer] \

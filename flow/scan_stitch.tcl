@@ -192,6 +192,8 @@ proc drive_port {name net} {
 }
 
 set lockup_cell [[ord::get_db] findMaster $lockup_master]
+set gate_cell   [[ord::get_db] findMaster $scan_gate_master]
+set scan_enable [$block findNet scan_en]
 set report [open $::env(FLOW_DIR)/scan_chains.txt w]
 for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
     set chain_list $order($chain)
@@ -205,6 +207,7 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
     foreach inst $chain_list {
         [$inst findITerm SI] connect $previous
         set previous [output_net $inst QN]
+        set last $inst
         puts $report "$chain\t[$inst getName]"
     }
 
@@ -223,14 +226,25 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
         foreach inst $tail {
             [$inst findITerm SI] connect $previous
             set previous [output_net $inst QN]
+            set last $inst
             puts $report "$chain\t[$inst getName]"
         }
     }
-    drive_port "scan_out\[$chain\]" $previous
+
+    # Each chain leaves through an AND with scan_en, so scan_out is 0 outside
+    # shift, as the RTL ties it, and never unknown. A flop with a reset at the
+    # end would still toggle in functional mode.
+    set gate [odb::dbInst_create $block $gate_cell scan_out_gate_$chain]
+    [$gate findITerm A] connect $previous
+    [$gate findITerm B] connect $scan_enable
+    lassign [centre $last] x y
+    $gate setLocation $x $y
+    $gate setPlacementStatus PLACED
+    drive_port "scan_out\[$chain\]" [output_net $gate Y]
 }
 close $report
 
-# The lockup latches join the supply nets
+# The lockup latch and the output gates join the supply nets
 global_connect
 
 puts "scan: $scan_chain_count chains of $base to [expr {$base + ($extra ? 1 : 0)}] flops,\

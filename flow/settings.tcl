@@ -34,7 +34,11 @@ set macro_pin_channel    2.16
 set macro_end_halo       1.08
 set middle_strip         5.40
 set east_strip           8.64
-set header_pitch         28.032
+
+# Stacked header macros are 80 nm apart, because their M4 obstructions count
+# as wide metal and need 72 nm. The data macros abut exactly. Both pitches are
+# whole M4 tracks, so the pins stay on the grid.
+set header_pitch         28.080
 set data_pitch           33.600
 
 # Pin grids of the kit's layers
@@ -77,6 +81,7 @@ set sram_strap_pitch     2.16
 set scan_chain_count     16
 set monitor_chain        15
 set lockup_master        DLLx1_ASAP7_75t_R
+set scan_gate_master     AND2x2_ASAP7_75t_R
 
 # =============================================================================
 # Placement

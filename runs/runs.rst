@@ -13,7 +13,9 @@ Each row is one run of the flow on the full design. Timing is at the slow
 corner with 5% OCV and 30 ps of setup uncertainty, with ideal clocks before
 the clock tree. Hold is the ideal-clock figure and says little before the
 tree. Overflow is that of a global route made for the congestion figure.
-Area is the placed area of cells, taps and macros.
+DRC counts the markers that the router's checker finds in the placed
+database, before any signal routing. Area is the placed area of cells, taps
+and macros.
 
 .. table:: Runs
 
@@ -27,6 +29,8 @@ Area is the placed area of cells, taps and macros.
                                                                                         placement
    4    detailed place     +44.9     0.0        -184.9    0         n/a    12,556       reference placement of the
                                                                                         updated RTL
+   5    detailed place     +34.9     0.0        -115.4    0         0      14,042       LANES=5, header pitch 28.08,
+                                                                                        scan outputs gated by scan_en
    ===  =================  ========  =========  ========  ========  =====  ===========  ===============================
 
 2. Lane count
@@ -47,4 +51,6 @@ the monitor add 5,097.4 um2 to each.
    =====  ======  =========  ================  ===============
 
 Placement of run 4 added 11% to the cell count (repair buffers and the buffers
-behind the tie cells), without the 4,430 taps and end caps.
+behind the tie cells), without the 4,430 taps and end caps. Placement of run 5
+added 13% at LANES = 5 (47,959 to 53,989 cells, without the 4,599 taps and end
+caps).

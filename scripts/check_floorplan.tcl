@@ -268,20 +268,65 @@ proc sink_of {net {inversions 0}} {
     return $found
 }
 
-proc reaches_port {net name {inversions 0}} {
+# Follows a net back through repeaters to the port that drives it, true if
+# that is the named port and the way does not invert
+proc driven_by_port {net name} {
+    set inversions 0
+    for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+        foreach port [$net getBTerms] {
+            if {[$port getName] eq $name} { return [expr {$inversions % 2 == 0}] }
+        }
+        set driver {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst]; break }
+        }
+        if {$driver eq "" || ![repeater $driver]} { return 0 }
+        incr inversions [inverts $driver]
+        set net NULL
+        foreach iterm [$driver getITerms] {
+            if {[$iterm isInputSignal]} { set net [$iterm getNet] }
+        }
+    }
+    return 0
+}
+
+# An AND whose other input comes from scan_en
+proc scan_gate_input {iterm} {
+    set inst [$iterm getInst]
+    if {![string match AND2* [[$inst getMaster] getName]]} { return 0 }
+    foreach other [$inst getITerms] {
+        if {$other eq $iterm || ![$other isInputSignal]} continue
+        return [expr {[$other getNet] ne "NULL" && [driven_by_port [$other getNet] scan_en]}]
+    }
+    return 0
+}
+
+# Follows a chain's last net forward to the named port through repeaters and
+# scan_en gates. Answers the number of gates passed, or -1 where the port is
+# not reached without inversion.
+proc gates_to_port {net name {inversions 0} {gates 0}} {
     foreach port [$net getBTerms] {
-        if {[$port getName] eq $name && $inversions % 2 == 0} { return 1 }
+        if {[$port getName] eq $name && $inversions % 2 == 0} { return $gates }
     }
     foreach iterm [$net getITerms] {
         if {![$iterm isInputSignal]} continue
         set inst [$iterm getInst]
-        if {![repeater $inst]} continue
+        if {[repeater $inst]} {
+            set step_inversions [expr {$inversions + [inverts $inst]}]
+            set step_gates $gates
+        } elseif {[scan_gate_input $iterm]} {
+            set step_inversions $inversions
+            set step_gates [expr {$gates + 1}]
+        } else {
+            continue
+        }
         foreach output [$inst getITerms] {
-            if {[$output isOutputSignal] && [$output getNet] ne "NULL" &&
-                [reaches_port [$output getNet] $name [expr {$inversions + [inverts $inst]}]]} { return 1 }
+            if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+            set found [gates_to_port [$output getNet] $name $step_inversions $step_gates]
+            if {$found >= 0} { return $found }
         }
     }
-    return 0
+    return -1
 }
 
 set chain_faults {}
@@ -293,11 +338,11 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
     set length 0
     set lockups 0
     set last {}
-    set ended 0
+    set gates -1
     while {$net ne "NULL"} {
         set sinks [sink_of $net]
         if {[llength $sinks] == 0} {
-            set ended [reaches_port $net "scan_out\[$chain\]"]
+            set gates [gates_to_port $net "scan_out\[$chain\]"]
             break
         }
         if {[llength $sinks] > 1} { lappend chain_faults "chain $chain forks"; break }
@@ -314,7 +359,11 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
         }
         if {$length > 100000} { lappend chain_faults "chain $chain loops"; break }
     }
-    if {!$ended} { lappend chain_faults "chain $chain does not reach scan_out\[$chain\]" }
+    if {$gates < 0} {
+        lappend chain_faults "chain $chain does not reach scan_out\[$chain\]"
+    } elseif {$gates != 1} {
+        lappend chain_faults "chain $chain reaches scan_out\[$chain\] through $gates scan_en gates"
+    }
     if {$last ne "" && [regexp {\.meta(\$|$)} [$last getName]]} { lappend chain_faults "chain $chain ends on a first stage" }
     if {$lockups != ($chain == $monitor_chain ? 1 : 0)} { lappend chain_faults "chain $chain has $lockups lockup latches" }
     lappend lengths $length
@@ -331,10 +380,29 @@ foreach inst [$block getInsts] {
 set shortest [tcl::mathfunc::min {*}$lengths]
 set longest  [tcl::mathfunc::max {*}$lengths]
 verdict scan_chains [expr {[llength $lengths] == $scan_chain_count && [llength $chain_faults] == 0}] \
-    [expr {[llength $chain_faults] ? [lrange $chain_faults 0 4] : "$scan_chain_count chains, scan_out reached, one lockup in chain $monitor_chain"}]
+    [expr {[llength $chain_faults] ? [lrange $chain_faults 0 4] : "$scan_chain_count chains, each to scan_out through a scan_en gate, one lockup in chain $monitor_chain"}]
 verdict scan_balance [expr {$longest - $shortest <= 1}] "lengths $shortest to $longest"
 verdict scan_coverage [expr {$chained == $scan_flops && [llength $plain_flops] == 0}] \
     "$chained of $scan_flops scan flops chained, [llength $plain_flops] flops outside the reset synchronizers without scan"
+
+# =============================================================================
+# Design rules
+# =============================================================================
+
+# Macros, grid, pins and cells must be clean before any signal is routed
+set drc_report "[file rootname $::env(STAGE_INPUT)]_drc.rpt"
+drt::check_drc -output_file $drc_report
+set markers {}
+set stream [open $drc_report]
+foreach line [split [read $stream] "\n"] {
+    if {[regexp {^violation type: (.*)$} $line -> kind]} { lappend markers [string trim $kind] }
+    if {[regexp {on Layer (\S+)} $line -> layer]} { lset markers end "[lindex $markers end] on $layer" }
+}
+close $stream
+set kinds {}
+foreach marker [lsort -unique $markers] { lappend kinds "[llength [lsearch -all -exact $markers $marker]] $marker" }
+verdict placed_drc [expr {[llength $markers] == 0}] \
+    [expr {[llength $markers] ? "[llength $markers] markers: [join $kinds {, }]" : "no marker of the router's checker"}]
 
 puts "check_floorplan: $failures failed"
 if {$failures} { exit 1 }

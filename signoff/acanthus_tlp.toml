@@ -42,3 +42,28 @@ name  = "thermal_process_monitor"
 lef   = "views/thermal_process_monitor.lef"
 lib   = { slow = "views/thermal_process_monitor_ss.lib", typical = "views/thermal_process_monitor_tt.lib", fast = "views/thermal_process_monitor_ff.lib" }
 model = ["models/thermal_process_monitor.v"]
+
+# =============================================================================
+# Scan
+# =============================================================================
+
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_15"]
+reason = "lockup latch between the core part of scan chain 15 and the monitor-domain flops at its end"
+
+# =============================================================================
+# Crossings
+# =============================================================================
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "mon_rst_n"]
+modes  = ["func"]
+reason = "outside pins, asserted asynchronously and released through the two reset synchronizers"
