@@ -102,3 +102,13 @@ xcheck-case: $(CELL_MODELS)
 	    > $(VERIF_CASES)/xcheck.log 2>&1
 	grep -q "^cfg_cmd_ready: unknown" $(VERIF_CASES)/xcheck.log
 	@echo "xcheck-case: the reset check failed on the missing reset"
+
+# =============================================================================
+# Testbench at the other lane counts
+# =============================================================================
+
+# The bench runs unchanged at three and four lanes, built with the lane define
+.PHONY: bench-lanes
+
+bench-lanes:
+	tests/bench_lanes.sh $(VERIF_DIR)/lanes 3 4
