@@ -163,10 +163,10 @@ SIGNOFF_CORES  ?= 4
 
 # Lock, design description, testbench and mutants on the RTL
 ci-function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out build/signoff/ci-function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out build/signoff/ci-function
 
 # Constraints and taps of the placed design in every mode and corner
 ci-early: $(FLOW_DIR)/6_dplace.def
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/6_dplace.def -j $(SIGNOFF_CORES) --out build/signoff/ci-early
 
-ci: ci-function ci-flow check-cases verif xcheck-placed verif-cases ci-early
+ci: ci-function bench-lanes ci-flow check-cases verif xcheck-placed verif-cases ci-early
