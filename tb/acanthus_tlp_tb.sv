@@ -27,6 +27,7 @@ module acanthus_tlp_tb;
   localparam int     BACKLOG_BOUND    = 128;
   localparam int     REPLY_TIMEOUT    = 3000;
   localparam longint CYCLE_LIMIT      = 60000;
+  localparam int     COUNTER_LIMIT    = 16'hFFFF;
 
   localparam int SOURCE_FULL   = 0;
   localparam int SOURCE_LINK   = 1;
@@ -145,6 +146,7 @@ module acanthus_tlp_tb;
   bit     failed = 0;
   bit     running = 0;
   bit     trace = 0;
+  longint cycle_limit = CYCLE_LIMIT;
   string  test_name;
 
   // reset tracking
@@ -224,6 +226,8 @@ module acanthus_tlp_tb;
   int        inject_free_amount = 0;
   longint    inject_free_cycle = -1;
   int        host_errors = 0;
+  int        free_flood = 0;
+  bit        free_is_flood = 0;
 
   // configuration side
   int           reply_mode = HOST_ALWAYS;
@@ -766,6 +770,8 @@ module acanthus_tlp_tb;
         inject_free       = 0;
         inject_free_cycle = cycle;
       end
+      if (free_is_flood)
+        free_flood--;
     end
   endtask
 
@@ -775,9 +781,14 @@ module acanthus_tlp_tb;
     valid  = 0;
     amount = 0;
     free_is_injected = inject_free;
+    free_is_flood    = 0;
     if (inject_free) begin
       valid  = 1;
       amount = inject_free_amount;
+    end else if (free_flood > 0) begin
+      valid         = 1;
+      amount        = 4095;
+      free_is_flood = 1;
     end else if (free_mode == HOST_ALWAYS || (free_mode == HOST_RANDOM && rng.chance(free_percent))) begin
       if (verified > freed) begin
         valid  = 1;
@@ -883,7 +894,7 @@ module acanthus_tlp_tb;
       drive_reads();
       drive_frees();
       drive_config();
-      if (cycle > CYCLE_LIMIT)
+      if (cycle > cycle_limit)
         fail("watchdog: cycle limit reached");
     end
     cycle++;
@@ -923,6 +934,7 @@ module acanthus_tlp_tb;
     reads.delete();
     inject_read        = 0;
     inject_free        = 0;
+    free_flood         = 0;
     command_words.delete();
     command_owner.delete();
     command_last.delete();
@@ -1099,6 +1111,9 @@ module acanthus_tlp_tb;
     expected[3] = host_errors - host_errors_cleared;
     expected[4] = model.headers.size();
     expected[5] = int'(pointer_abs - freed);
+    for (int i = 0; i < 4; i++)
+      if (expected[i] > COUNTER_LIMIT)
+        expected[i] = COUNTER_LIMIT;
     access(OPCODE_READ, 5, ADDR_MALFORMED_COUNT, data, result);
     for (int i = 0; i < 6; i++)
       if (result[i] !== 32'(expected[i]))
@@ -1528,6 +1543,29 @@ module acanthus_tlp_tb;
     end
     wait_link_idle();
 
+    // header split from a full beat into a short beat that lacks its rest
+    for (int four = 0; four < 2; four++) begin
+      for (int rest = 2; rest <= 5 + four; rest++) begin
+        for (int next = 1; next < rest; next++) begin
+          send_nops(16 - (6 + four - rest));
+          spec = plain(builder.memory_request(0, four, 2));
+          spec = with_ohc_a(spec, builder.request_ohc_a(2));
+          spec = with_ohc_c(spec, builder.enabled_stream());
+          spec.ohc[1] = 1'b1;
+          send(spec);
+          send(three_dw());
+          plan.push_back(16);
+          plan.push_back(next);
+          for (int k = 0; k < 3; k++)
+            plan.push_back(0);
+          plan_whole(rest - next + 3);
+          for (int k = 0; k < 16; k++)
+            plan.push_back(0);
+        end
+      end
+    end
+    wait_link_idle();
+
     // one header spread over three short beats, then single DWs
     for (int variant = 0; variant < 2; variant++) begin
       spec = builder.memory_request(1, 1, 2);
@@ -1882,6 +1920,47 @@ module acanthus_tlp_tb;
     check_counters("rules, counters");
     clear_counters();
     check_counters("rules, counters cleared");
+
+    // every RC counter driven past 0xFFFF, several tagged TLPs a cycle
+    cycle_limit = 300000;
+    source_mode = SOURCE_FULL;
+    free_flood  = COUNTER_LIMIT + 40;
+    for (int k = 0; k < 2 * (COUNTER_LIMIT + 40); k++) begin
+      if (k % 2 == 0)
+        send(expecting(plain(builder.config_request(0, 0)), STATUS_MALFORMED, MALFORMED_NO_OHC_A));
+      else
+        send(expecting(builder.blank(8'h01), STATUS_UNSUPPORTED, UNSUPPORTED_TYPE));
+      while (builder.stream.size() > 256)
+        @(negedge clk);
+    end
+    drain(80000);
+    source_mode = SOURCE_PLAN;
+    for (int k = 0; k < COUNTER_LIMIT + 40; k++)
+      plan.push_back(-1);
+    wait_link_idle(80000);
+    while (free_flood > 0)
+      @(negedge clk);
+    wait_cycles(4);
+    if (model.malformed_count - malformed_cleared <= COUNTER_LIMIT ||
+        model.unsupported_count - unsupported_cleared <= COUNTER_LIMIT ||
+        link_errors - link_errors_cleared <= COUNTER_LIMIT || host_errors - host_errors_cleared <= COUNTER_LIMIT)
+      fail("bench error: counters not driven past 0xFFFF");
+    check_counters("rules, counters saturated");
+
+    // counting again after a clear
+    clear_counters();
+    check_counters("rules, saturated counters cleared");
+    source_mode = SOURCE_FULL;
+    send(expecting(plain(builder.config_request(1, 1)), STATUS_MALFORMED, MALFORMED_NO_OHC_A));
+    send(expecting(builder.blank(8'h21), STATUS_UNSUPPORTED, UNSUPPORTED_TYPE));
+    drain();
+    source_mode = SOURCE_PLAN;
+    plan = '{-1, 0, -1};
+    inject_free_amount = 4095;
+    inject_free        = 1;
+    wait_link_idle();
+    wait_cycles(4);
+    check_counters("rules, counters after saturation");
   endtask
 
   // ---------------------------------------------------------------------------
@@ -1985,6 +2064,10 @@ module acanthus_tlp_tb;
     int           upper;
     int           count;
     int           address;
+    logic [7:0]   trim;
+    logic [31:0]  previous;
+    bit           have_previous;
+    bit           seen_new;
 
     // reset values
     access(OPCODE_READ, 15, ADDR_ID, none, result);
@@ -2154,19 +2237,58 @@ module acanthus_tlp_tb;
     if (value[15:8] !== first[15:8])
       fail($sformatf("codes still arrive with the monitor disabled (%08h, %08h)", first, value));
 
-    // code reads racing code arrivals
-    set_monitor(8'h66, 1);
-    wait_monitor_applied("config, trim 66");
-    wait_codes(2, "config, trim 66");
-    for (int k = 0; k < 24; k++)
+    // disable with a new trim, swept against the code cadence
+    // Trim and enable are applied as one pair, so the last code before the
+    // disable must still carry the old trim.
+    for (int k = 0; k < 12; k++) begin
+      trim = 8'h40 + 8'(k);
+      set_monitor(trim, 1);
+      wait_monitor_applied("config, enable before a disable");
+      wait_codes(1, "config, enable before a disable");
+      wait_cycles(3 * k);
+      set_monitor(~trim, 0);
+      wait_monitor_applied("config, disable with a new trim");
+      wait_cycles(40);
+      read_register(ADDR_MONITOR_CODE, value);
+      if (!value[31] || value[7:0] !== trim || value[30:12] !== '0)
+        fail($sformatf("MONITOR_CODE %08h after a disable that wrote trim %02h, expected the last code at trim %02h",
+                       value, ~trim, trim));
+    end
+
+    // code reads racing code arrivals and a trim change
+    set_monitor(8'h5A, 1);
+    wait_monitor_applied("config, trim 5A");
+    wait_codes(2, "config, trim 5A");
+    for (int k = 0; k < 16; k++)
       batch.push_back(post(OPCODE_READ, 0, ADDR_MONITOR_CODE, none));
+    data.delete();
+    data.push_back(32'h0000_01A5);
+    batch.push_back(post(OPCODE_WRITE, 0, ADDR_MONITOR_CONTROL, data));
+    for (int k = 0; k < 64; k++)
+      batch.push_back(post(OPCODE_READ, 0, ADDR_MONITOR_CODE, none));
+
+    // every read is one whole code, old or new
+    have_previous = 0;
+    seen_new      = 0;
     foreach (batch[k]) begin
       await(batch[k]);
+      if (batch[k].opcode != OPCODE_READ)
+        continue;
       value = batch[k].read_data[0];
-      if (!value[31] || value[7:0] !== 8'h66 || value[30:12] !== '0)
-        fail($sformatf("MONITOR_CODE %08h read while codes arrive", value));
+      if (!value[31] || value[30:12] !== '0 || (value[7:0] !== 8'h5A && value[7:0] !== 8'hA5))
+        fail($sformatf("MONITOR_CODE %08h read while codes arrive, not a whole code at trim 5A or A5", value));
+      if (seen_new && value[7:0] === 8'h5A)
+        fail($sformatf("MONITOR_CODE %08h at trim 5A after a code at trim A5", value));
+      if (have_previous && value[11:8] === previous[11:8] && value !== previous)
+        fail($sformatf("MONITOR_CODE %08h follows %08h with the same sample count", value, previous));
+      seen_new      = seen_new || value[7:0] === 8'hA5;
+      previous      = value;
+      have_previous = 1;
     end
     batch.delete();
+    wait_monitor_applied("config, trim A5");
+    wait_codes(2, "config, trim A5");
+    check_code(8'hA5, "config, trim A5");
     check_counters("config");
   endtask
 
@@ -2284,6 +2406,9 @@ module acanthus_tlp_tb;
         read_register(ADDR_MONITOR_STATUS, value);
         if (value[15:8] !== earlier[15:8])
           fail($sformatf("monitor still sends codes after a core reset cleared its enable (%08h, %08h)", earlier, value));
+        read_register(ADDR_MONITOR_CODE, value);
+        if (value[31] && value[7:0] !== 8'h10 + 8'(k) && value[7:0] !== 8'h20 + 8'(k))
+          fail($sformatf("MONITOR_CODE %08h after a core reset, trim never ran with the monitor enabled", value));
       end
     end
     check_counters("core reset");
