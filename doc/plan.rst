@@ -440,7 +440,9 @@ While the core reset is asserted, ``dl_ready``, ``cfg_cmd_ready``,
 ``host_rd_ready``, ``host_free_ready``, ``host_hdr_valid``, ``cfg_rsp_valid``
 and ``host_rd_valid`` are forced to 0 at once by the synchronizer output, not
 at the next clock edge, so no port takes a transfer while its logic is in
-reset. A reset of one domain leaves the other domain running. The effect of
+reset. In the same way the monitor reset forces the monitor's ``enable`` low at
+once, so the monitor never runs on the power-up value of its enable register.
+A reset of one domain leaves the other domain running. The effect of
 each reset at the ports is given in the interface specification.
 
 7.3 Monitor crossings

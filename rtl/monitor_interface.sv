@@ -234,19 +234,26 @@ module monitor_interface (
   // ---------------------------------------------------------------------------
   // Applied trim and enable
   // ---------------------------------------------------------------------------
+  logic enable_applied;
+
   always_ff @(posedge mon_clk) begin
     if (!mon_rst_n) begin
       trim_acknowledge <= 1'b0;
       mon_trim         <= '0;
-      mon_enable       <= 1'b0;
+      enable_applied   <= 1'b0;
     end else if (trim_request_monitor && !trim_acknowledge) begin
       trim_acknowledge <= 1'b1;
       mon_trim         <= trim_held;
-      mon_enable       <= enable_held;
+      enable_applied   <= enable_held;
     end else if (!trim_request_monitor && trim_acknowledge) begin
       trim_acknowledge <= 1'b0;
     end
   end
+
+  // The cell has no reset and counts from its first enabled edge. Its enable
+  // is forced low by the synchronizer output at once, because the flop keeps
+  // its power-up value until the first mon_clk edge in reset.
+  assign mon_enable = enable_applied & mon_rst_n;
 
   // ---------------------------------------------------------------------------
   // Code capture

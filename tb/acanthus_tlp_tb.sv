@@ -49,7 +49,8 @@ module acanthus_tlp_tb;
   // Ports
   // ---------------------------------------------------------------------------
   logic         clk;
-  logic         rst_n;
+  // Both resets start high, so that the first assertion is an edge from any start state
+  logic         rst_n = 1'b1;
   logic         dl_valid;
   logic         dl_ready;
   logic [511:0] dl_data;
@@ -76,7 +77,7 @@ module acanthus_tlp_tb;
   logic [31:0]  cfg_rsp_data;
 
   logic         mon_clk;
-  logic         mon_rst_n;
+  logic         mon_rst_n = 1'b1;
   logic         scan_en;
   logic         test_mode;
   logic [15:0]  scan_in;
