@@ -4,11 +4,11 @@
 
 read_db $::env(NETLIST_DB)
 
-# Tap cells have no pins and no function
+# Tap, fill and decap cells have no function
 set physical_only {}
 foreach library [[ord::get_db] getLibs] {
     foreach master [$library getMasters] {
-        if {[string match TAPCELL* [$master getName]]} { lappend physical_only [$master getName] }
+        if {[regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} { lappend physical_only [$master getName] }
     }
 }
 
