@@ -3,6 +3,7 @@
 # -----------------------------------------------------------------------------
 
 VERIF_DIR   ?= build/verif
+VERIF_DB    ?= $(FLOW_DIR)/6_dplace.odb
 NETLIST_DIR := $(VERIF_DIR)/netlist
 VERIF_CASES := $(VERIF_DIR)/cases
 
@@ -25,9 +26,9 @@ verif-cases: equiv-case scan-sim-case xcheck-case
 # =============================================================================
 
 # The placed design as written, and a copy without scan outputs
-$(SCAN_NETLIST) $(EQUIV_NETLIST) &: $(FLOW_DIR)/6_dplace.odb tools/verif_netlists.tcl
+$(SCAN_NETLIST) $(EQUIV_NETLIST) &: $(VERIF_DB) tools/verif_netlists.tcl
 	@mkdir -p $(NETLIST_DIR)
-	NETLIST_DB=$(FLOW_DIR)/6_dplace.odb NETLIST_SCAN=$(SCAN_NETLIST) NETLIST_EQUIV=$(EQUIV_NETLIST) \
+	NETLIST_DB=$(VERIF_DB) NETLIST_SCAN=$(SCAN_NETLIST) NETLIST_EQUIV=$(EQUIV_NETLIST) \
 	    $(PNR_RUN) tools/verif_netlists.tcl 2>&1 | tee $(NETLIST_DIR)/write.log
 
 $(CELL_MODELS): tests/cell_models.py
