@@ -28,7 +28,8 @@ the die width from the west edge and at half the height, inside a keep-out of
 
 The scripts find every object by query, so the arrangement follows the RTL's
 instance names. The figures below come from run 5 of the run records, the
-first placement at LANES = 5.
+first placement at LANES = 5, and from run 9, which moved the data pair off
+the M5 tracks and buffered the ports.
 
 2. Sizes
 ========
@@ -72,6 +73,15 @@ cell row. The 2.16 um channel holds 60 M3 and 45 M5 tracks, so the drops of one
 macro can be staggered with about two pins to a vertical track, and the M4
 stubs stay clear of the cells' own M1 and M2 pin access.
 
+The pins of a register file reach 24 nm into the macro from its pin edge,
+and no M5 track may run through them. Where one does, the router drops its
+vias onto the pins at the macro's very edge, and the M4 ends of those vias
+break spacing to the macro's M4 supply pins beside them (run 8 of the run
+records left 484 markers there). Each pair therefore moves west by whole
+sites from its nominal place until no M5 track (offset 0.012 um, pitch
+0.048 um) crosses the pins of either column, which are at the west edge of
+its first column and the east edge of its second.
+
 The middle strip serves the data column that faces east and the header column
 that faces west. Each register file input needs about five hold buffers near
 its pin on this kit, and the two columns have 1,448 inputs. At 0.058 um2 for
@@ -113,7 +123,7 @@ the core area is (*W* - 2 *m*)(1.5 *W* - 2 *m*). Solving for the area above
 and rounding the core up to whole sites and to an even number of rows gives
 the outline below.
 
-.. table:: Outline, run 5
+.. table:: Outline, run 9
 
    ===============================  ======================
    Item                             Value
@@ -125,13 +135,13 @@ the outline below.
    Utilization of the free area     51.9%
    Monitor centre                   50.064, 93.936 um
    Keep-out                         39.064 to 61.064 um in x
-   Data pair, west edge             70.092 um
-   Header pair, west edge           96.552 um
-   Lane band east of the keep-out   6.87 um
+   Data pair, west edge             69.822 um (5 sites west of nominal)
+   Header pair, west edge           96.552 um (nominal)
+   Lane band east of the keep-out   6.60 um
    ===============================  ======================
 
-Placement adds repair buffers, so the placed cells of run 5 (taps and end
-caps left out) fill 54.8% of the free area.
+Placement adds port and repair buffers, so the placed cells of run 9 (taps
+and end caps left out) fill 55.4% of the free area.
 
 The macros are placed from the east edge inwards, so the space between the
 keep-out and the data pair's pin channel is what remains. It must not be
@@ -161,6 +171,11 @@ given below, each on a track of its layer.
 
 Signals route on M2 to M7. Nothing is routed above M7, which the chip's M8 and
 M9 supply grid needs.
+
+Every switching port meets a BUFx2 rather than logic. Placement puts them in
+ahead of global placement, so the placer sees them. The scan stitch later
+joins scan_in to the first flop of each chain and drives scan_out from its
+gate, and the clock tree stage gives those 32 ports their buffers.
 
 5. Power grid
 =============
@@ -245,6 +260,7 @@ in any of these cases:
 * a supply shape comes within 0.1 um of a monitor signal pin;
 * a macro is not fixed, leaves the core, overlaps another, stands west of the
   keep-out or faces away from its channel;
+* an M5 track crosses the signal pins of a register file;
 * a port is on the wrong edge, or the west DWs are out of order;
 * anything is routed or drawn above M7;
 * the chains are not 16, do not reach their outputs through exactly one

@@ -124,8 +124,29 @@ foreach layer {M1 M2 M3 M4} {
 # From the east: strip, pin channel, header pair, pin channel, middle strip,
 # pin channel, data pair. Within a pair the first column faces west (R0) and
 # the second faces east (MY), back to back.
-set header_x [snap_down [expr {$core_x1 - $east_strip - $macro_pin_channel - $pair_width}] $site_width]
-set data_x   [snap_down [expr {$header_x - $macro_pin_channel - $middle_strip - $macro_pin_channel - $pair_width}] $site_width]
+# A pair moves west by whole sites until no M5 track crosses the pins of
+# either column: those at the west edge of the first and the east edge of
+# the second
+proc track_crosses {lo hi} {
+    global m5_pitch m5_offset
+    set first [expr {ceil(($lo - $m5_offset) / $m5_pitch - 1e-6)}]
+    return [expr {$m5_offset + $first * $m5_pitch <= $hi + 1e-6}]
+}
+proc clear_of_tracks {x} {
+    global site_width pair_width macro_pin_depth
+    for {set step 0} {$step < 8} {incr step} {
+        set east [expr {$x + $pair_width}]
+        if {![track_crosses $x [expr {$x + $macro_pin_depth}]] &&
+            ![track_crosses [expr {$east - $macro_pin_depth}] $east]} {
+            return [expr {round($x * 1000) / 1000.0}]
+        }
+        set x [expr {$x - $site_width}]
+    }
+    error "no site within eight of x $x keeps the M5 tracks off the macro pins"
+}
+
+set header_x [clear_of_tracks [snap_down [expr {$core_x1 - $east_strip - $macro_pin_channel - $pair_width}] $site_width]]
+set data_x   [clear_of_tracks [snap_down [expr {$header_x - $macro_pin_channel - $middle_strip - $macro_pin_channel - $pair_width}] $site_width]]
 set lane_gap [expr {$data_x - $macro_pin_channel - $keepout_x1}]
 if {$lane_gap < 0} {
     error [format "data pair overlaps the keep-out by %.2f um" [expr {-$lane_gap}]]

@@ -41,6 +41,11 @@ set east_strip           8.64
 set header_pitch         28.080
 set data_pitch           33.600
 
+# The register files' M4 signal pins reach 24 nm into the macro from its pin
+# edge. No M5 track may cross them, or the router drops vias onto the pins at
+# the very edge, whose M4 ends then break spacing to the supply pins beside.
+set macro_pin_depth      0.024
+
 # Pin grids of the kit's layers
 set m4_pitch             0.048
 set m4_offset            0.012

@@ -31,6 +31,16 @@ and macros.
                                                                                         updated RTL
    5    detailed place     +34.9     0.0        -115.4    0         0      14,042       LANES=5, header pitch 28.08,
                                                                                         scan outputs gated by scan_en
+   6    ECO and GDS        +24.2     0.0        +9.2      0         30     13,097       macro clock pins behind own
+                                                                                        buffers, ports buffered, ECO
+                                                                                        hold margin 10 ps
+   7    detailed route     +22.5     0.0        +7.0      0         104    14,891       markers at the east-facing
+                                                                                        pin edges (timing at global
+                                                                                        route)
+   8    detailed route     +24.6     0.0        +8.5      0         539    14,644       no M5 track through macro
+                                                                                        pins (timing at global route)
+   9    ECO and GDS        +12.1     0.0        +10.8     0         0      14,759       pairs off the M5 tracks, ports
+                                                                                        buffered in placement
    ===  =================  ========  =========  ========  ========  =====  ===========  ===============================
 
 2. Lane count

@@ -177,9 +177,28 @@ foreach inst $macros {
     set expected [expr {$column ? "MY" : "R0"}]
     if {[$inst getOrient] ne $expected} { lappend orient_faults "$name [$inst getOrient], not $expected" }
 }
+# No M5 track may cross a column's signal pins, at the macro's west edge in
+# R0 and its east edge in MY
+set track_faults {}
+foreach inst $macros {
+    set box [$inst getBBox]
+    if {[$inst getOrient] eq "MY"} {
+        set lo [expr {[um [$box xMax]] - $macro_pin_depth}]
+    } else {
+        set lo [um [$box xMin]]
+    }
+    set hi    [expr {$lo + $macro_pin_depth}]
+    set first [expr {ceil(($lo - $m5_offset) / $m5_pitch - 1e-6)}]
+    set track [expr {$m5_offset + $first * $m5_pitch}]
+    if {$track <= $hi + 1e-6} {
+        lappend track_faults [format "%s pins %.3f to %.3f, track %.3f" [string map {\\ ""} [$inst getName]] $lo $hi $track]
+    }
+}
+
 verdict macro_count [expr {[llength $macros] == 20}] "[llength $macros] register files"
 verdict macro_place [expr {[llength $place_faults] == 0}] [expr {[llength $place_faults] ? [lrange $place_faults 0 4] : "fixed, in the core, east of the keep-out, apart"}]
 verdict macro_orient [expr {[llength $orient_faults] == 0}] [expr {[llength $orient_faults] ? [lrange $orient_faults 0 4] : "every column faces its channel"}]
+verdict macro_pin_tracks [expr {[llength $track_faults] == 0}] [expr {[llength $track_faults] ? [lrange $track_faults 0 4] : "no M5 track crosses a register file's pins"}]
 
 # =============================================================================
 # Pins

@@ -59,6 +59,17 @@ $top setPlacementStatus PLACED
 $top setLocation $x [expr {$y - [microns 0.048]}]
 $top setPlacementStatus FIRM
 
+# The bottom header macro three sites west, where an M5 track crosses its pins
+set bottom {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $header_master || [$inst getOrient] ne "R0"} continue
+    if {$bottom eq "" || [[$inst getBBox] yMin] < [[$bottom getBBox] yMin]} { set bottom $inst }
+}
+lassign [$bottom getLocation] x y
+$bottom setPlacementStatus PLACED
+$bottom setLocation [expr {$x - 3 * [microns $site_width]}] $y
+$bottom setPlacementStatus FIRM
+
 # A cell off its supply
 foreach inst [$block getInsts] {
     if {[string match NAND2* [[$inst getMaster] getName]]} {

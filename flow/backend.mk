@@ -1,0 +1,111 @@
+# -----------------------------------------------------------------------------
+# backend.mk  Clock tree, routing, ECO and GDS of acanthus_tlp
+# -----------------------------------------------------------------------------
+
+# =============================================================================
+# Views and files
+# =============================================================================
+
+BACKEND_DIR ?= build/backend
+
+CELL_LIBS_TYPICAL  = $(call cell_libs,TT)
+CELL_LIBS_FAST     = $(call cell_libs,FF)
+MACRO_LIBS_TYPICAL = $(LIB_DIR)/fakeregfile_64x64.lib $(LIB_DIR)/fakeregfile_128x64.lib \
+                     views/thermal_process_monitor_tt.lib
+MACRO_LIBS_FAST    = $(LIB_DIR)/fakeregfile_64x64.lib $(LIB_DIR)/fakeregfile_128x64.lib \
+                     views/thermal_process_monitor_ff.lib
+SHIFT_SDC          = constraints/acanthus_tlp_shift.sdc
+CELL_GDS           = $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+KLAYOUT_TECH       = $(PLATFORM_DIR)/KLayout/asap7.lyt
+
+export BACKEND_DIR CELL_LIBS_TYPICAL CELL_LIBS_FAST MACRO_LIBS_TYPICAL MACRO_LIBS_FAST SHIFT_SDC CELL_GDS
+
+BACKEND_COMMON = $(STAGE_COMMON) flow/scenes.tcl flow/stage_reports.tcl $(SHIFT_SDC) \
+                 $(CELL_LIBS_TYPICAL) $(CELL_LIBS_FAST) views/thermal_process_monitor_tt.lib \
+                 views/thermal_process_monitor_ff.lib
+
+# =============================================================================
+# Stages
+# =============================================================================
+
+.PHONY: cts groute route eco finish backend route-picture clean-backend
+
+cts:     $(BACKEND_DIR)/7_cts.odb
+groute:  $(BACKEND_DIR)/8_groute.odb
+route:   $(BACKEND_DIR)/9_route.odb
+eco:     $(BACKEND_DIR)/10_eco.odb
+finish:  $(BACKEND_DIR)/11_final.gds
+backend: finish
+
+$(BACKEND_DIR)/%.inputs: FORCE
+	@scripts/stamp.sh $@ $(STAGE_INPUTS_$*)
+
+STAGE_INPUTS_7_cts    = flow/cts.tcl $(BACKEND_COMMON) $(FLOW_DIR)/6_dplace.odb
+STAGE_INPUTS_8_groute = flow/route.tcl $(BACKEND_COMMON) $(BACKEND_DIR)/7_cts.odb ROUTE_STEP=global
+STAGE_INPUTS_9_route  = flow/route.tcl $(BACKEND_COMMON) $(BACKEND_DIR)/8_groute.odb ROUTE_STEP=detail
+STAGE_INPUTS_10_eco   = flow/eco.tcl $(BACKEND_COMMON) $(BACKEND_DIR)/9_route.odb
+STAGE_INPUTS_11_final = flow/finish.tcl flow/merge_gds.py $(STAGE_COMMON) $(CELL_GDS) $(KLAYOUT_TECH) \
+                        $(BACKEND_DIR)/10_eco.odb
+
+$(BACKEND_DIR)/7_cts.inputs:    $(FLOW_DIR)/6_dplace.odb
+$(BACKEND_DIR)/8_groute.inputs: $(BACKEND_DIR)/7_cts.odb
+$(BACKEND_DIR)/9_route.inputs:  $(BACKEND_DIR)/8_groute.odb
+$(BACKEND_DIR)/10_eco.inputs:   $(BACKEND_DIR)/9_route.odb
+$(BACKEND_DIR)/11_final.inputs: $(BACKEND_DIR)/10_eco.odb
+
+$(BACKEND_DIR)/7_cts.odb: $(BACKEND_DIR)/7_cts.inputs
+	@mkdir -p $(BACKEND_DIR)/logs
+	STAGE_INPUT=$(FLOW_DIR)/6_dplace.odb $(PNR_RUN) flow/cts.tcl 2>&1 | tee $(BACKEND_DIR)/logs/7_cts.log
+
+$(BACKEND_DIR)/8_groute.odb: $(BACKEND_DIR)/8_groute.inputs
+	STAGE_INPUT=$(BACKEND_DIR)/7_cts.odb ROUTE_STEP=global \
+	    $(PNR_RUN) flow/route.tcl 2>&1 | tee $(BACKEND_DIR)/logs/8_groute.log
+
+$(BACKEND_DIR)/9_route.odb: $(BACKEND_DIR)/9_route.inputs
+	STAGE_INPUT=$(BACKEND_DIR)/8_groute.odb ROUTE_STEP=detail \
+	    $(PNR_RUN) flow/route.tcl 2>&1 | tee $(BACKEND_DIR)/logs/9_route.log
+
+$(BACKEND_DIR)/10_eco.odb: $(BACKEND_DIR)/10_eco.inputs
+	STAGE_INPUT=$(BACKEND_DIR)/9_route.odb $(PNR_RUN) flow/eco.tcl 2>&1 | tee $(BACKEND_DIR)/logs/10_eco.log
+
+$(BACKEND_DIR)/11_final.gds: $(BACKEND_DIR)/11_final.inputs
+	STAGE_INPUT=$(BACKEND_DIR)/10_eco.odb $(PNR_RUN) flow/finish.tcl 2>&1 | tee $(BACKEND_DIR)/logs/11_final.log
+
+# =============================================================================
+# Handoff
+# =============================================================================
+
+# Views of the finished block for the chip: the GDS, the abstract, a timing
+# model and SPEF for each corner, the netlists and the SDCs. Each corner is
+# modelled in a session of its own.
+HANDOFF_DIR     ?= build/handoff
+HANDOFF_CORNERS  = SLOW TYPICAL FAST
+
+.PHONY: handoff
+handoff: $(HANDOFF_DIR)/acanthus_tlp.sha256
+
+STAGE_INPUTS_12_handoff = flow/handoff.tcl $(BACKEND_COMMON) $(BACKEND_DIR)/11_final.odb \
+                          $(BACKEND_DIR)/11_final.gds
+$(BACKEND_DIR)/12_handoff.inputs: $(BACKEND_DIR)/11_final.gds
+
+$(HANDOFF_DIR)/acanthus_tlp.sha256: $(BACKEND_DIR)/12_handoff.inputs
+	rm -rf $(HANDOFF_DIR)
+	mkdir -p $(HANDOFF_DIR)
+	grep -v '^set_driving_cell' $(FLOW_SDC) > $(HANDOFF_DIR)/acanthus_tlp_func_model.sdc
+	for corner in $(HANDOFF_CORNERS); do \
+	    HANDOFF_CORNER=$$corner HANDOFF_DIR=$(HANDOFF_DIR) STAGE_INPUT=$(BACKEND_DIR)/11_final.odb \
+	        $(PNR_RUN) flow/handoff.tcl 2>&1 | tee $(BACKEND_DIR)/logs/12_handoff_$$corner.log; \
+	done
+	cp $(BACKEND_DIR)/11_final.gds $(HANDOFF_DIR)/acanthus_tlp.gds
+	cp $(FLOW_SDC) $(SHIFT_SDC) $(HANDOFF_DIR)/
+	cd $(HANDOFF_DIR) && sha256sum $$(ls | grep -v '\.sha256$$') > acanthus_tlp.sha256.tmp
+	mv $@.tmp $@
+
+# The routed layout as a picture, to read congestion and detours
+route-picture: $(BACKEND_DIR)/9_route.png
+$(BACKEND_DIR)/9_route.png: $(BACKEND_DIR)/9_route.odb scripts/picture.tcl
+	PICTURE_DEF=$(BACKEND_DIR)/9_route.def PICTURE_PNG=$@ $(PICTURE_RUN) scripts/picture.tcl 2>&1 \
+	    | tee $(BACKEND_DIR)/logs/9_picture.log
+
+clean-backend:
+	rm -rf $(BACKEND_DIR)

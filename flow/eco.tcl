@@ -1,0 +1,121 @@
+# -----------------------------------------------------------------------------
+# eco.tcl  Repair of the last violations on the routed design
+# -----------------------------------------------------------------------------
+
+set ::clock_tree_built 1
+source flow/load.tcl
+source flow/scenes.tcl
+source flow/stage_reports.tcl
+
+set_dont_use $::env(DONT_USE_CELLS)
+set_dont_use {DFFHQx4_ASAP7_75t_* DHL* DLL*}
+
+# Hold repair may use the kit's delay cells, as in cts.tcl
+set hold_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
+set stage_dir $::env(BACKEND_DIR)
+set reports   $stage_dir/reports
+file mkdir $reports
+
+set extraction_rules $::env(PLATFORM_DIR)/rcx_patterns.rules
+set setup_margin 5
+set hold_margin  10
+
+# The repair needs extracted wires, which a layout with shorts does not give
+proc extract_routed {spef} {
+    if {[catch {extract_parasitics -ext_model_file $::extraction_rules} message]} {
+        error "eco: no extraction of the routed layout ($message); clear its shorts first"
+    }
+    write_spef $spef
+    read_spef  $spef
+}
+
+# Master and place of every cell, and the pins on every net, to find what
+# the repair changed
+proc cell_places {} {
+    set places {}
+    foreach inst [$::block getInsts] {
+        dict set places [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    }
+    return $places
+}
+
+proc net_pins {} {
+    set pins {}
+    foreach net [$::block getNets] {
+        if {[$net isSpecial]} continue
+        set terms {}
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            lappend terms [$inst getName]/[[$iterm getMTerm] getName]@[join [$inst getLocation] ,]
+        }
+        dict set pins [$net getName] [lsort $terms]
+    }
+    return $pins
+}
+
+# =============================================================================
+# Timing of the routed design
+# =============================================================================
+
+extract_routed $stage_dir/10_eco_before.spef
+report_stage 10_eco_before
+
+# =============================================================================
+# Repair
+# =============================================================================
+
+set places_before [cell_places]
+set pins_before   [net_pins]
+
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+unset_dont_use $hold_cells
+repair_timing -hold -hold_margin $hold_margin
+set_dont_use $hold_cells
+
+# Only new and changed cells move: the rest is locked while they are legalized
+set held {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $places_before $name]} continue
+    set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    if {$now eq [dict get $places_before $name] && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend held $inst
+    }
+}
+detailed_placement
+foreach inst $held { $inst setPlacementStatus PLACED }
+
+# Nets whose pins changed or moved are routed again
+set rerouted 0
+dict for {name terms} [net_pins] {
+    if {[dict exists $pins_before $name] && [dict get $pins_before $name] eq $terms} continue
+    set net [$block findNet $name]
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr rerouted
+    }
+}
+puts "eco: [expr {[llength [$block getInsts]] - [dict size $places_before]}] cells more, $rerouted nets routed again"
+global_route -end_incremental
+
+detailed_route \
+    -bottom_routing_layer M2 \
+    -top_routing_layer M7 \
+    -output_drc $reports/10_eco_drc.rpt \
+    -verbose 1
+set antenna_count [check_antennas -report_file $reports/10_eco_antenna.rpt]
+if {$antenna_count > 0} { error "eco: $antenna_count antenna violations" }
+
+write_db  $stage_dir/10_eco.odb
+write_def $stage_dir/10_eco.def
+
+# =============================================================================
+# Timing after the repair
+# =============================================================================
+
+extract_routed $stage_dir/10_eco.spef
+report_stage 10_eco
