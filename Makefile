@@ -135,7 +135,7 @@ check-cases: $(FLOW_DIR)/6_dplace.odb
 	grep -q "FAIL vt_share" $(CASES_DIR)/vt_share.log
 	STAGE_INPUT=$(FLOW_DIR)/6_dplace.odb $(PNR_RUN) tests/cases/break_floorplan.tcl > $(CASES_DIR)/break.log 2>&1
 	! STAGE_INPUT=$(CASES_DIR)/broken.odb $(PNR_RUN) scripts/check_floorplan.tcl > $(CASES_DIR)/check_floorplan.log 2>&1
-	for item in keepout_cells macro_orient pin_sides scan_chains placed_drc; do \
+	for item in keepout_cells macro_orient macro_pin_tracks pin_sides scan_chains placed_drc; do \
 	    grep -q "FAIL $$item" $(CASES_DIR)/check_floorplan.log || { echo "check_floorplan passed $$item"; exit 1; }; done
 	grep -q "chain 3 reaches scan_out\[3\] through 0 scan_en gates" $(CASES_DIR)/check_floorplan.log \
 	    || { echo "check_floorplan passed the ungated chain"; exit 1; }
@@ -170,3 +170,32 @@ ci-early: $(FLOW_DIR)/6_dplace.def
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/6_dplace.def -j $(SIGNOFF_CORES) --out build/signoff/ci-early
 
 ci: ci-function bench-lanes ci-flow check-cases verif xcheck-placed verif-cases ci-early
+
+# =============================================================================
+# Sign-off
+# =============================================================================
+
+FINAL_DIR := build/backend
+SIGNOFF_OUT := build/signoff/acanthus_tlp
+
+.PHONY: signoff signoff-run signoff-own power-sources
+
+# Feed points of the supply, written from the routed straps
+power-sources: $(FINAL_DIR)/11_final.def
+	python3 scripts/power_sources.py $< signoff/acanthus_tlp.power.toml
+	git diff --exit-code signoff/acanthus_tlp.power.toml
+
+signoff-run: finish
+	signoff run $(SIGNOFF_CONFIG) -j 8 --out $(SIGNOFF_OUT)
+
+# Targets that the sign-off command does not measure
+signoff-own: finish
+	$(MAKE) scan-sim xcheck-placed VERIF_DB=$(FINAL_DIR)/11_final.odb VERIF_DIR=build/verif-final
+	python3 scripts/check_keepout.py $(FINAL_DIR)/11_final.def
+	python3 tests/cases/break_keepout.py $(FINAL_DIR)/11_final.def build/verif-final/broken_keepout.def
+	! python3 scripts/check_keepout.py build/verif-final/broken_keepout.def
+	python3 scripts/monitor_ir.py $(SIGNOFF_OUT)
+	python3 scripts/vt_share.py build/verif-final/netlist/acanthus_tlp_scan.v
+	STAGE_INPUT=$(FINAL_DIR)/11_final.odb $(PNR_RUN) scripts/check_floorplan.tcl
+
+signoff: power-sources signoff-run signoff-own

@@ -2,7 +2,7 @@
 # acanthus_tlp.toml  Sign-off configuration of the block
 # -----------------------------------------------------------------------------
 
-include = "signoff/acanthus_tlp.limits.toml"
+include = ["signoff/acanthus_tlp.limits.toml", "signoff/acanthus_tlp.power.toml"]
 design  = "design.json"
 
 # =============================================================================
@@ -11,7 +11,8 @@ design  = "design.json"
 
 [files]
 synth = "build/flow/1_synth.v"
-def   = "build/flow/6_dplace.def"
+def   = "build/backend/11_final.def"
+gds   = "build/backend/11_final.gds"
 
 # =============================================================================
 # Modes
@@ -67,3 +68,18 @@ scheme = "reset"
 from   = ["rst_n", "mon_rst_n"]
 modes  = ["func"]
 reason = "outside pins, asserted asynchronously and released through the two reset synchronizers"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_monitor_interface.trim_request", "u_monitor_interface.trim_acknowledge", "u_monitor_interface.code_request", "u_monitor_interface.code_acknowledge"]
+reason = "four-phase handshake levels of the trim and code transfers, each into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_mon_reset_sync.stable"]
+reason = "monitor domain reset level, synchronized into the core so that it resends trim and enable after a monitor reset"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_monitor_interface.trim_held", "u_monitor_interface.enable_held", "u_monitor_interface.code_held"]
+reason = "held words, captured only while the synchronized request of their handshake is high and stable"
