@@ -159,14 +159,20 @@ check-cases: $(FLOW_DIR)/6_dplace.odb
 SIGNOFF_CONFIG := signoff/acanthus_tlp.toml
 SIGNOFF_CORES  ?= 4
 
-.PHONY: ci ci-function ci-early
+.PHONY: ci ci-function ci-early kit-views
+
+# Register-file views for sign-off, without the kit's placeholder energy
+KIT_VIEWS := build/kit/fakeregfile_64x64.lib build/kit/fakeregfile_128x64.lib
+kit-views: $(KIT_VIEWS)
+build/kit/%.lib: $(LIB_DIR)/%.lib scripts/macro_views.py
+	python3 scripts/macro_views.py $< $@
 
 # Lock, design description, testbench and mutants on the RTL
-ci-function:
+ci-function: kit-views
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out build/signoff/ci-function
 
 # Constraints and taps of the placed design in every mode and corner
-ci-early: $(FLOW_DIR)/6_dplace.def
+ci-early: $(FLOW_DIR)/6_dplace.def kit-views
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/6_dplace.def -j $(SIGNOFF_CORES) --out build/signoff/ci-early
 
 ci: ci-function bench-lanes ci-flow check-cases verif xcheck-placed verif-cases ci-early
@@ -185,7 +191,7 @@ power-sources: $(FINAL_DIR)/11_final.def
 	python3 scripts/power_sources.py $< signoff/acanthus_tlp.power.toml
 	git diff --exit-code signoff/acanthus_tlp.power.toml
 
-signoff-run: finish
+signoff-run: finish kit-views
 	signoff run $(SIGNOFF_CONFIG) -j 8 --out $(SIGNOFF_OUT)
 
 # Targets that the sign-off command does not measure
@@ -195,6 +201,8 @@ signoff-own: finish
 	python3 tests/cases/break_keepout.py $(FINAL_DIR)/11_final.def build/verif-final/broken_keepout.def
 	! python3 scripts/check_keepout.py build/verif-final/broken_keepout.def
 	python3 scripts/monitor_ir.py $(SIGNOFF_OUT)
+	python3 tests/cases/break_monitor_ir.py $(SIGNOFF_OUT) build/verif-final/broken_ir
+	! python3 scripts/monitor_ir.py build/verif-final/broken_ir
 	python3 scripts/vt_share.py build/verif-final/netlist/acanthus_tlp_scan.v
 	STAGE_INPUT=$(FINAL_DIR)/11_final.odb $(PNR_RUN) scripts/check_floorplan.tcl
 

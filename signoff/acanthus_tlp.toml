@@ -30,12 +30,16 @@ sdc  = ["constraints/acanthus_tlp_shift.sdc"]
 # Macros
 # =============================================================================
 
+# The register files' power is the specification's estimate alone (power.macro_mw),
+# so their views are run-time copies of the kit's without its placeholder energy
 [[macro]]
 name  = "fakeregfile_64x64"
+lib   = { typical = "build/kit/fakeregfile_64x64.lib" }
 model = ["models/fakeregfile_64x64.v"]
 
 [[macro]]
 name  = "fakeregfile_128x64"
+lib   = { typical = "build/kit/fakeregfile_128x64.lib" }
 model = ["models/fakeregfile_128x64.v"]
 
 [[macro]]
