@@ -194,9 +194,9 @@ it unconnected.
    =====  ===========  ===========  ==========  ==============================
    M1     0.018        rows         horizontal  M2 rails
    M2     0.018        rows         horizontal  M5 straps
-   M5     0.12         5.40         vertical    M6 straps
+   M5     0.312        5.40         vertical    M6 straps
    M6     0.288        5.40         horizontal  M7 straps
-   M7     0.544        10.80        vertical    block supply pins
+   M7     0.544        5.40         vertical    block supply pins
    =====  ===========  ===========  ==========  ==============================
 
 The M7 straps are the block's supply pins, which the chip's M8 straps feed.
@@ -206,8 +206,18 @@ straps stop at the monitor's outline, so none runs past its M5 signal pins,
 and the monitor's M6 supply pins take their M7 vias from the monitor's own
 macro grid alone. If the core's M6 straps crossed the monitor, the core
 grid's vias and the monitor grid's would stand 8 nm apart and break V6
-spacing. Over each register file a macro grid adds M5 straps every 2.16 um
-across its M4 supply pins and joins them to the M6 straps. The M6 to M7 vias
+spacing. Over each register file a macro grid adds M5 straps 0.216 um wide
+every 1.08 um across its M4 supply pins and joins them to the M6 straps.
+
+The register files draw most of the current, and the first grid (M7 every
+10.8 um, M5 0.12 um wide, register file straps 0.12 um every 2.16 um) gave
+a static drop of 3.2% in the first full sign-off run, against the bar of
+2.5%. Its weak links were the M7 straps between the chip's M8 feed points,
+the two V5 bar cuts where a 0.12 um M5 strap crosses M6, and the register
+files' own M5 straps. Twice the M7 straps, each one fed where the chip's M8
+crosses it, M5 straps of 0.312 um with five cuts at each crossing and twice
+the register file straps brought an estimate of the drop to 46% of that of
+the first grid, with the register file power of that run. The M6 to M7 vias
 use a cut pitch of 0.34 by 0.08 um, because the default array puts V6 cuts
 34 nm apart where the rules ask for 45.
 

@@ -52,7 +52,7 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
 # meets the core straps.
 define_pdn_grid -name register_files -macro -voltage_domains CORE \
     -cells [list $header_master $data_master] -halo [list $macro_pin_channel [expr {$macro_end_halo / 2}]]
-add_pdn_stripe -grid register_files -layer M5 -width $m5_strap_width -spacing $m5_strap_spacing \
+add_pdn_stripe -grid register_files -layer M5 -width $sram_strap_width -spacing $m5_strap_spacing \
     -pitch $sram_strap_pitch -offset 0.5
 add_pdn_connect -grid register_files -layers {M4 M5}
 add_pdn_connect -grid register_files -layers {M5 M6}

@@ -64,8 +64,11 @@ set tap_distance         25
 # Power grid
 # =============================================================================
 
+# The register files draw most of the current. Twice the M7 straps of the
+# first grid (each one a feed point for the chip's M8), wider M5 in the core
+# and denser M5 over the register files halve the static drop.
 set rail_width           0.018
-set m5_strap_width       0.12
+set m5_strap_width       0.312
 set m5_strap_spacing     0.072
 set m5_strap_pitch       5.40
 set m5_strap_offset      0.30
@@ -75,9 +78,10 @@ set m6_strap_pitch       5.40
 set m6_strap_offset      0.513
 set m7_strap_width       0.544
 set m7_strap_spacing     0.608
-set m7_strap_pitch       10.80
+set m7_strap_pitch       5.40
 set m7_strap_offset      1.20
-set sram_strap_pitch     2.16
+set sram_strap_width     0.216
+set sram_strap_pitch     1.08
 
 # =============================================================================
 # Scan

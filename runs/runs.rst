@@ -41,6 +41,8 @@ and macros.
                                                                                         pins (timing at global route)
    9    ECO and GDS        +12.1     0.0        +10.8     0         0      14,759       pairs off the M5 tracks, ports
                                                                                         buffered in placement
+   10   ECO and GDS        +32.0     0.0        +11.9     0         0      14,778       stronger power grid (M7 every
+                                                                                        5.4 um, wider M5)
    ===  =================  ========  =========  ========  ========  =====  ===========  ===============================
 
 2. Lane count
