@@ -103,41 +103,42 @@ their channels and end halos and the monitor keep-out leave free. The blocked
 area of a pair is its width plus two pin channels times its column height plus
 two end halos.
 
-.. table:: Outline arithmetic, run 5
+.. table:: Outline arithmetic, run 10
 
    ===========================================  ===============
    Item                                         Value
    ===========================================  ===============
-   Cells after synthesis                        47,959
+   Cells after synthesis                        48,199
    Flops swapped to scan flops                  11,664
-   Cell area with scan flops                    8,258.3 um2
-   Free area at 52%                             15,881.3 um2
+   Cell area with scan flops                    8,285.1 um2
+   Free area at 52%                             15,932.9 um2
    Header pair, (16.72 + 4.32) x 170.64         3,590.3 um2
    Data pair, (16.72 + 4.32) x 136.56           2,873.2 um2
    Monitor keep-out, 22 x 22                    484.0 um2
-   Core area needed                             22,828.8 um2
+   Core area needed                             22,880.4 um2
    ===========================================  ===============
 
 With a core margin *m* of 1.08 um on every side and a die of *W* by 1.5 *W*,
 the core area is (*W* - 2 *m*)(1.5 *W* - 2 *m*). Solving for the area above
 and rounding the core up to whole sites and to an even number of rows gives
-the outline below.
+the outline below, which was frozen with the RTL (Section 3.1).
 
-.. table:: Outline, run 9
+.. table:: Outline, run 10
 
    ===============================  ======================
    Item                             Value
    ===============================  ======================
-   Die                              125.172 x 187.920 um
-   Core                             123.012 x 185.760 um
-   Core area                        22,850.7 um2
-   Free area                        15,903.2 um2
-   Utilization of the free area     51.9%
-   Monitor centre                   50.064, 93.936 um
-   Keep-out                         39.064 to 61.064 um in x
+   Die                              125.334 x 188.460 um
+   Die area                         23,620.4 um2
+   Core                             123.174 x 186.300 um
+   Core area                        22,947.3 um2
+   Free area                        15,999.8 um2
+   Utilization of the free area     51.8%
+   Monitor centre                   50.112, 94.192 um
+   Keep-out                         39.112 to 61.112 um in x
    Data pair, west edge             69.822 um (5 sites west of nominal)
-   Header pair, west edge           96.552 um (nominal)
-   Lane band east of the keep-out   6.60 um
+   Header pair, west edge           96.606 um (nominal)
+   Lane band east of the keep-out   6.55 um
    ===============================  ======================
 
 Placement adds port and repair buffers, so the placed cells of run 9 (taps
@@ -146,6 +147,14 @@ and end caps left out) fill 55.4% of the free area.
 The macros are placed from the east edge inwards, so the space between the
 keep-out and the data pair's pin channel is what remains. It must not be
 negative, and the floorplan script stops if it is.
+
+3.1 Frozen outline
+------------------
+
+The outline is frozen with the RTL at the die of run 10, 125.334 by 188.460 um,
+and the settings hold it. The floorplan script still derives the outline from
+each synthesis and prints both, so a later change of the cell area shows as a
+difference from the frozen die, which is then judged by its utilization.
 
 4. Pins
 =======

@@ -23,9 +23,8 @@ the 59 GB/s of TLP bytes that the x4 link carries at 128 GT/s (236 TLP bytes in
 every 256-byte flit). In sustained traffic it may therefore stall the link on
 at most 7.8% of cycles.
 
-The ports and registers are given in the interface specification
-(``doc/interface.rst``). This document gives the formats, the rules and the
-structure behind them.
+The ports and registers are given in the interface specification of the block.
+This document gives the formats, the rules and the structure behind them.
 
 2. Input stream
 ===============
@@ -503,3 +502,40 @@ With ``enable`` at 0 the model holds its outputs and raises no valid.
 The monitor's centre is placed 40% of the die width from the west edge, at
 half the die height. A keep-out of 5 um around it holds a hard placement
 blockage and routing blockages on M1 to M4.
+
+10. Floorplan
+=============
+
+Data flows from the west pins to the east pins. The monitor stands at 40% of
+the die width from the west edge and at half the height, inside its keep-out.
+The twenty register files stand east of it as two back-to-back column pairs,
+the data buffer pair facing the lane bands and the header store pair facing
+the output strip along the east edge. The outline is sized so that the
+synthesized cells, every flop counted as its scan twin, fill 52% of the core
+area that the macro pairs with their pin channels and end halos and the
+keep-out leave free. The floorplan document of the block derives every size
+and margin from the macros' pin access and gives the arithmetic.
+
+.. table:: Main sizes, run 10
+
+   ===================================  ========================
+   Item                                 Value
+   ===================================  ========================
+   Cell area with scan flops            8,285.1 um2
+   Macro pairs, channels and keep-out   6,947.5 um2
+   Core area needed at 52%              22,880.4 um2
+   Die                                  125.334 x 188.460 um
+   Die area                             23,620.4 um2
+   Utilization of the free area         51.8%
+   ===================================  ========================
+
+11. RTL freeze
+==============
+
+The RTL is frozen at commit c10f88b, and the outline with it at a die of
+125.334 by 188.460 um (23,620.4 um2) and a core of 123.174 by 186.300 um
+(22,947.3 um2). The synthesized area of that RTL, 8,285.1 um2 with scan flops,
+fills 51.8% of the 15,999.8 um2 that the macro pairs and the keep-out leave
+free. A later change of the RTL needs a reason from a sign-off report, a
+review finding or a failing test, and is recorded with it.
+

@@ -81,6 +81,14 @@ set die_w  [expr {$core_w + 2 * $core_margin}]
 set core_h [snap_up [expr {$aspect_ratio * $die_w - 2 * $core_margin}] [expr {2 * $row_height}]]
 set die_h  [expr {$core_h + 2 * $core_margin}]
 
+# Frozen outline
+puts [format "floorplan: derived die %.3f x %.3f um, frozen die %.3f x %.3f um" \
+    $die_w $die_h $frozen_die_width $frozen_die_height]
+set die_w  $frozen_die_width
+set die_h  $frozen_die_height
+set core_w [expr {$die_w - 2 * $core_margin}]
+set core_h [expr {$die_h - 2 * $core_margin}]
+
 initialize_floorplan -site $site_name \
     -die_area  [list 0 0 $die_w $die_h] \
     -core_area [list $core_margin $core_margin [expr {$die_w - $core_margin}] [expr {$die_h - $core_margin}]]

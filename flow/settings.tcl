@@ -19,6 +19,11 @@ set data_master     fakeregfile_128x64
 
 set target_utilization   0.52
 set aspect_ratio         1.5
+
+# Outline frozen with the RTL. The floorplan still derives the outline from
+# the synthesized area and reports the difference, but builds this one.
+set frozen_die_width     125.334
+set frozen_die_height    188.460
 set core_margin          1.08
 set row_height           0.27
 set site_width           0.054
