@@ -68,7 +68,13 @@ set places_before [cell_places]
 set pins_before   [net_pins]
 
 global_route -start_incremental
+
+# scan_en and test_mode are constants in both modes, which hides the slew of
+# the scan enable tree from the repair, while sign-off still holds those pins
+# to their limit. The functional mode takes them as switching for this step.
+unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 repair_timing -setup -setup_margin $setup_margin
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin
