@@ -187,8 +187,8 @@ SIGNOFF_OUT := build/signoff/acanthus_tlp
 .PHONY: signoff signoff-run signoff-own power-sources
 
 # Feed points of the supply, written from the routed straps
-power-sources: $(FINAL_DIR)/11_final.def
-	python3 scripts/power_sources.py $< signoff/acanthus_tlp.power.toml
+power-sources: finish
+	python3 scripts/power_sources.py $(FINAL_DIR)/11_final.def signoff/acanthus_tlp.power.toml
 	git diff --exit-code signoff/acanthus_tlp.power.toml
 
 signoff-run: finish kit-views

@@ -43,7 +43,16 @@ and macros.
                                                                                         buffered in placement
    10   ECO and GDS        +32.0     0.0        +11.9     0         0      14,778       stronger power grid (M7 every
                                                                                         5.4 um, wider M5)
+   S1   sign-off, run 9    +16.7     0.0        +11.5     0         0      14,759       drop 3.16%: register-file views
+                                                                                        without placeholder energy
+   S2   sign-off, run 10   +33.1     0.0        +8.9      0         0      14,778       scan enable slew 349 ps: ECO
+                                                                                        repairs the scan_en tree
    ===  =================  ========  =========  ========  ========  =====  ===========  ===============================
+
+Rows S1 and S2 are whole sign-off runs, whose timing is the sign-off
+command's own, with extracted parasitics and propagated clocks, and whose DRC
+column counts the router's violations in the routed layout. Their records
+are ``signoff01.rst`` and ``signoff02.rst``.
 
 2. Lane count
 =============
