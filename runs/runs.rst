@@ -47,12 +47,14 @@ and macros.
                                                                                         without placeholder energy
    S2   sign-off, run 10   +33.1     0.0        +8.9      0         0      14,778       scan enable slew 349 ps: ECO
                                                                                         repairs the scan_en tree
+   S3   sign-off, clean    +33.1     0.0        +8.9      0         0      14,779       SIGNOFF PASS from a clean
+                                                                                        checkout of 0f83929
    ===  =================  ========  =========  ========  ========  =====  ===========  ===============================
 
-Rows S1 and S2 are whole sign-off runs, whose timing is the sign-off
+Rows S1 to S3 are whole sign-off runs, whose timing is the sign-off
 command's own, with extracted parasitics and propagated clocks, and whose DRC
 column counts the router's violations in the routed layout. Their records
-are ``signoff01.rst`` and ``signoff02.rst``.
+are ``signoff01.rst`` to ``signoff03.rst``.
 
 2. Lane count
 =============

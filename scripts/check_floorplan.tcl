@@ -43,7 +43,7 @@ foreach inst [$block getInsts] {
         if {[$master getName] eq $monitor_master} { set monitor $inst } else { lappend macros $inst }
         continue
     }
-    if {[$master getType] in {CORE_WELLTAP ENDCAP ENDCAP_PRE ENDCAP_POST}} continue
+    if {[$master getType] in {CORE_WELLTAP CORE_SPACER ENDCAP ENDCAP_PRE ENDCAP_POST}} continue
     set cell_area [expr {$cell_area + [um [$master getWidth]] * [um [$master getHeight]]}]
 }
 
