@@ -47,7 +47,7 @@ and macros.
                                                                                         without placeholder energy
    S2   sign-off, run 10   +33.1     0.0        +8.9      0         0      14,778       scan enable slew 349 ps: ECO
                                                                                         repairs the scan_en tree
-   S3   sign-off, clean    +33.1     0.0        +8.9      0         0      14,779       SIGNOFF PASS from a clean
+   S3   sign-off, clean    +33.1     0.0        +8.9      0         0      14,778       SIGNOFF PASS from a clean
                                                                                         checkout of 0f83929
    ===  =================  ========  =========  ========  ========  =====  ===========  ===============================
 
