@@ -88,3 +88,10 @@ min    = 59.0
 [[goal]]
 figure = "bench_max_empty_store_latency_cycles"
 max    = 14
+
+# Outline frozen at RTL freeze: width 125.334 um, height 1.5 times the width
+# (188.001 um), from 52% utilization of the area left by macros, halos,
+# channels and the keep-out
+[[goal]]
+figure = "die_area_um2"
+max    = 23563.0
