@@ -389,8 +389,21 @@ module boundary_search #(
   logic pend_done;
 
   assign pend_done = !second_cycle && pend_valid && head_dw_valid[4'(pend_remaining) - 4'd1];
-  assign hold      = head_valid && !second_cycle
-                     && (pend_done ? exists[cap] : exists[cap+3'd1]);
+  // The start index is matched against constants, so that no read of exists
+  // can leave its range [7:1] (cap + 1 would reach 0 in three bits).
+  logic       exists_at_hold;
+
+  always_comb begin
+    logic [2:0] hold_at;
+    hold_at        = pend_done ? cap : cap + 3'd1;
+    exists_at_hold = 1'b0;
+    for (int k = 1; k <= 7; k++) begin
+      if (hold_at == 3'(k))
+        exists_at_hold = exists[k];
+    end
+  end
+
+  assign hold      = head_valid && !second_cycle && exists_at_hold;
 
   // ---------------------------------------------------------------------------
   // End of the chain
@@ -430,19 +443,38 @@ module boundary_search #(
   logic [15:0] slot_start_next [LANES];
   logic [2:0]  slot_prefixes_next [LANES];
 
+  // Slot j takes start j (pend_done) or j + 1. The start is selected by
+  // matching its index against constants 1 to CHAIN, so that no read of
+  // start, start_prefixes or exists can leave its range.
   always_comb begin
     for (int j = 0; j < LANES; j++) begin
-      int element;
-      element = pend_done ? j : j + 1;
-      if (element == 0) begin
+      logic [2:0]  element;
+      logic        exists_here;
+      logic        exists_after;
+      logic [15:0] start_here;
+      logic [2:0]  prefixes_here;
+      element       = pend_done ? 3'(j) : 3'(j + 1);
+      exists_here   = 1'b0;
+      exists_after  = 1'b0;
+      start_here    = 16'd0;
+      prefixes_here = 3'd0;
+      for (int k = 1; k <= CHAIN; k++) begin
+        if (element == 3'(k)) begin
+          exists_here   = exists[k];
+          exists_after  = exists[k+1];
+          start_here    = start[k];
+          prefixes_here = start_prefixes[k];
+        end
+      end
+      if (element == 3'd0) begin
         slot_valid_next[j]    = head_valid;
         slot_start_next[j]    = 16'd0;
         slot_prefixes_next[j] = pend_prefixes;
       end else begin
-        slot_valid_next[j]    = head_valid && exists[element] && (3'(j) < cap)
-                                && !(chain_end.deferred && !exists[element+1]);
-        slot_start_next[j]    = start[element];
-        slot_prefixes_next[j] = start_prefixes[element];
+        slot_valid_next[j]    = head_valid && exists_here && (3'(j) < cap)
+                                && !(chain_end.deferred && !exists_after);
+        slot_start_next[j]    = start_here;
+        slot_prefixes_next[j] = prefixes_here;
       end
     end
   end

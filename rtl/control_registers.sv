@@ -71,7 +71,16 @@ module control_registers
   logic [1:0]  queue_count_next;
 
   assign head_valid = queue_count != 2'd0;
-  assign head_word  = queue_word[queue_read];
+
+  // The queue has three entries and a two-bit pointer: the read is matched
+  // against constants, so that pointer value 3 reads zero, not past the array.
+  always_comb begin
+    head_word = 32'd0;
+    for (int i = 0; i < DEPTH; i++) begin
+      if (queue_read == 2'(i))
+        head_word = queue_word[i];
+    end
+  end
 
   always_comb begin
     queue_count_next = queue_count + 2'(input_valid) - 2'(queue_pop);
