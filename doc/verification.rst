@@ -112,7 +112,41 @@ follows the last flop of each chain in functional mode too, and most of those
 flops have no reset, so ``xcheck-placed`` fails on ``scan_out`` for as long as
 the chain ends are not gated. It is kept apart from ``xcheck`` for that reason.
 
-5. What is not checked
+5. Input holds in the testbench
+===============================
+
+The testbench fails a run in which the input stalls while no beat may hold
+stage 2. Its model decides for every accepted beat whether the block may give
+that beat a second cycle. With five lanes the block starts five headers in a
+cycle unless the store queue in front of the banks already holds its full
+excess, so a beat of five starts may hold only in that case.
+
+The model cannot see the store queue and keeps an upper bound of its excess
+instead. Every accepted beat adds its starts, and one more when it completes a
+split header, less the headers that the banks write in a cycle. The bound is
+kept between 0 and the full excess. One idle cycle of stage 2 empties the
+queue, and a run of cycles without an accepted beat resets the bound to 0,
+because such a run also covers the beats still queued ahead of stage 2. The
+values are given in the table below.
+
+.. table:: Store queue bound
+
+   ==========================================  =====
+   Quantity                                    Value
+   ==========================================  =====
+   Headers written by the banks per cycle      4
+   Full excess of the store queue              3
+   Cycles without a beat that reset the bound  12
+   ==========================================  =====
+
+The latency run sends one, two and three beats of five 3-DW TLPs in
+consecutive cycles after an idle gap, and each group is followed at once by
+four beats of four 4-DW TLPs. The bound reaches 3 only after the third beat
+of five starts, and no later beat starts more than four TLPs, so the input
+must not stall at any point of this sequence. A block that gives every beat
+of five starts a second cycle still delivers every header but stalls here.
+
+6. What is not checked
 ======================
 
 The checks leave the following to sign-off or to no one.
@@ -131,7 +165,7 @@ The checks leave the following to sign-off or to no one.
 * Netlists after the clock tree and routing. The checks stop at legal
   placement.
 
-6. Run times
+7. Run times
 ============
 
 The times below were taken with 4 threads on the 15-core build machine, with

@@ -1464,6 +1464,28 @@ module acanthus_tlp_tb;
     wait_link_idle();
     wait_cycles(16);
 
+    // five starts per beat from an empty store queue, then four per beat
+    for (int run = 1; run <= 3; run++) begin
+      for (int beat = 0; beat < run; beat++) begin
+        if (beat % 2 == 1)
+          send_nops(1);
+        for (int k = 0; k < 5; k++)
+          send(three_dw());
+        if (beat % 2 == 0)
+          send_nops(1);
+        plan.push_back(16);
+      end
+      for (int beat = 0; beat < 4; beat++) begin
+        for (int k = 0; k < 4; k++)
+          send(plain(builder.memory_request(0, 1, content_rng.range(1, 32))));
+        plan.push_back(16);
+      end
+      for (int gap = 0; gap < 20; gap++)
+        plan.push_back(0);
+    end
+    wait_link_idle();
+    wait_cycles(16);
+
     // sustained 3-DW, 4-DW and small mixed traffic
     source_mode = SOURCE_FULL;
     for (int k = 0; k < 200; k++)

@@ -28,6 +28,13 @@ package tlp_model;
 
   localparam logic [31:0] ID_VALUE = 32'h4143_0100;
 
+  // ---------------------------------------------------------------------------
+  // Store queue at five lanes
+  // ---------------------------------------------------------------------------
+  localparam int BANK_WRITES  = 4;
+  localparam int QUEUE_EXCESS = 3;
+  localparam int QUEUE_QUIET  = 12;
+
   localparam logic [3:0] OPCODE_READ  = 4'h1;
   localparam logic [3:0] OPCODE_WRITE = 4'h2;
 
@@ -225,14 +232,20 @@ package tlp_model;
     int     last_beat_dws;
     bit     hold_history[2];
     int     stall_debt;
+    int     queue_excess;
+    int     quiet_cycles;
 
     function new(int lane_count);
       lanes = lane_count;
       reset();
     endfunction
 
+    // Five lanes start five headers in a cycle unless the store queue may
+    // already hold its full excess. queue_excess is an upper bound of it.
     function int hold_limit();
-      return (lanes > 4) ? 4 : lanes;
+      if (lanes > BANK_WRITES)
+        return (queue_excess >= QUEUE_EXCESS) ? BANK_WRITES : lanes;
+      return lanes;
     endfunction
 
     function void reset();
@@ -264,6 +277,8 @@ package tlp_model;
       hold_history[0]   = 0;
       hold_history[1]   = 0;
       stall_debt        = 0;
+      queue_excess      = 0;
+      quiet_cycles      = 0;
     endfunction
 
     function bit at_boundary();
@@ -438,6 +453,7 @@ package tlp_model;
       beat_starts          = 0;
       beat_nops            = 0;
       beat_completes_split = 0;
+      quiet_cycles         = 0;
     endfunction
 
     function void push_dw(logic [31:0] dw);
@@ -510,6 +526,17 @@ package tlp_model;
 
       if (may_hold)
         stall_debt++;
+
+      // A slot issues at most the starts of its beat and one split header.
+      // Charging them to a single cycle never underestimates the queue.
+      if (lanes > BANK_WRITES) begin
+        queue_excess += beat_starts + int'(beat_completes_split) - BANK_WRITES;
+        if (queue_excess < 0)
+          queue_excess = 0;
+        if (queue_excess > QUEUE_EXCESS)
+          queue_excess = QUEUE_EXCESS;
+      end
+
       hold_history[1] = hold_history[0];
       hold_history[0] = may_hold;
       last_beat_cycle = beat_cycle;
@@ -518,9 +545,14 @@ package tlp_model;
       return may_hold;
     endfunction
 
+    // One cycle of stage 2 without a beat empties the store queue. A run of
+    // quiet cycles at the pins also covers the beats queued ahead of stage 2.
     function void idle_cycle();
       if (stall_debt > 0)
         stall_debt--;
+      quiet_cycles++;
+      if (quiet_cycles >= QUEUE_QUIET)
+        queue_excess = 0;
     endfunction
 
     // -------------------------------------------------------------------------
