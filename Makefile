@@ -135,7 +135,7 @@ check-cases: $(FLOW_DIR)/6_dplace.odb
 	grep -q "FAIL vt_share" $(CASES_DIR)/vt_share.log
 	STAGE_INPUT=$(FLOW_DIR)/6_dplace.odb $(PNR_RUN) tests/cases/break_floorplan.tcl > $(CASES_DIR)/break.log 2>&1
 	! STAGE_INPUT=$(CASES_DIR)/broken.odb $(PNR_RUN) scripts/check_floorplan.tcl > $(CASES_DIR)/check_floorplan.log 2>&1
-	for item in keepout_cells macro_orient macro_pin_tracks pin_sides scan_chains placed_drc; do \
+	for item in outline keepout_cells macro_orient macro_pin_tracks pin_sides scan_chains placed_drc; do \
 	    grep -q "FAIL $$item" $(CASES_DIR)/check_floorplan.log || { echo "check_floorplan passed $$item"; exit 1; }; done
 	grep -q "chain 3 reaches scan_out\[3\] through 0 scan_en gates" $(CASES_DIR)/check_floorplan.log \
 	    || { echo "check_floorplan passed the ungated chain"; exit 1; }
@@ -191,8 +191,10 @@ power-sources: finish
 	python3 scripts/power_sources.py $(FINAL_DIR)/11_final.def signoff/acanthus_tlp.power.toml
 	git diff --exit-code signoff/acanthus_tlp.power.toml
 
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv from a full run
+SIGNOFF_FLAGS ?=
 signoff-run: finish kit-views
-	signoff run $(SIGNOFF_CONFIG) -j 8 --out $(SIGNOFF_OUT)
+	signoff run $(SIGNOFF_CONFIG) -j 8 $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)
 
 # Targets that the sign-off command does not measure
 signoff-own: finish
@@ -207,3 +209,10 @@ signoff-own: finish
 	STAGE_INPUT=$(FINAL_DIR)/11_final.odb $(PNR_RUN) scripts/check_floorplan.tcl
 
 signoff: power-sources signoff-run signoff-own
+
+# Release: every check under the release bars, with nothing open, then the
+# targets that the sign-off command does not measure and the hand-off set
+.PHONY: release
+release: power-sources kit-views
+	signoff run $(SIGNOFF_CONFIG) --release -j 8 --out $(SIGNOFF_OUT)
+	$(MAKE) signoff-own handoff

@@ -103,38 +103,48 @@ their channels and end halos and the monitor keep-out leave free. The blocked
 area of a pair is its width plus two pin channels times its column height plus
 two end halos.
 
-.. table:: Outline arithmetic, run 10
+.. table:: Outline arithmetic, run 11
 
    ===========================================  ===============
    Item                                         Value
    ===========================================  ===============
-   Cells after synthesis                        48,199
+   Cells after synthesis                        47,763
    Flops swapped to scan flops                  11,664
-   Cell area with scan flops                    8,285.1 um2
-   Free area at 52%                             15,932.9 um2
+   Cell area with scan flops                    8,250.4 um2
+   Free area at 52%                             15,866.2 um2
    Header pair, (16.72 + 4.32) x 170.64         3,590.3 um2
    Data pair, (16.72 + 4.32) x 136.56           2,873.2 um2
    Monitor keep-out, 22 x 22                    484.0 um2
-   Core area needed                             22,880.4 um2
+   Core area needed                             22,813.7 um2
    ===========================================  ===============
 
 With a core margin *m* of 1.08 um on every side and a die of *W* by 1.5 *W*,
 the core area is (*W* - 2 *m*)(1.5 *W* - 2 *m*). Solving for the area above
-and rounding the core up to whole sites and to an even number of rows gives
-the outline below, which was frozen with the RTL (Section 3.1).
+and rounding the core width up to whole sites gives the die width. The die
+height is then exactly 1.5 times the width, on the 1 nm grid, and the core
+takes the even number of whole rows that fits inside it. The rounding goes
+into the core and its margins, never into the die, so that the block fills a
+slot of the chip that is exactly 1.5 times as high as it is wide.
 
-.. table:: Outline, run 10
+The outline below was frozen with the RTL (Section 3.1). The core keeps its
+690 rows (186.300 um). It starts three rows of the kit's M2 track pattern
+(0.810 um) above the south edge, so that the rows stay on the M2 tracks, and
+the remaining 0.891 um lies above it.
+
+.. table:: Outline, run 11
 
    ===============================  ======================
    Item                             Value
    ===============================  ======================
-   Die                              125.334 x 188.460 um
-   Die area                         23,620.4 um2
+   Die                              125.334 x 188.001 um
+   Die area                         23,562.9 um2
+   Height over width                1.5 exactly
    Core                             123.174 x 186.300 um
+   Core margins                     1.080 west and east, 0.810 south, 0.891 north
    Core area                        22,947.3 um2
    Free area                        15,999.8 um2
-   Utilization of the free area     51.8%
-   Monitor centre                   50.112, 94.192 um
+   Utilization of the free area     51.6%
+   Monitor centre                   50.112, 94.000 um
    Keep-out                         39.112 to 61.112 um in x
    Data pair, west edge             69.822 um (5 sites west of nominal)
    Header pair, west edge           96.606 um (nominal)
@@ -151,10 +161,16 @@ negative, and the floorplan script stops if it is.
 3.1 Frozen outline
 ------------------
 
-The outline is frozen with the RTL at the die of run 10, 125.334 by 188.460 um,
-and the settings hold it. The floorplan script still derives the outline from
-each synthesis and prints both, so a later change of the cell area shows as a
-difference from the frozen die, which is then judged by its utilization.
+The outline is frozen with the RTL at 125.334 by 188.001 um, and the settings
+hold it. The first frozen die (125.334 by 188.460 um, from run 10) had the
+rounding to an even row count applied to the die height, which gave a ratio
+of 1.5037 and overran a 1.5 slot by 0.459 um. The width and the 690 rows were
+kept, and the height was set to exactly 1.5 times the width. The floorplan
+script stops if the frozen die is not exactly 1.5 high by wide, to the
+database unit, and the floorplan check fails on such a die. It still derives
+the outline from each synthesis and prints both, so a later change of the
+cell area shows as a difference from the frozen die, which is then judged by
+its utilization.
 
 4. Pins
 =======
@@ -271,7 +287,8 @@ the chains.
 The floorplan check holds the placed design to the figures above. It fails
 in any of these cases:
 
-* the outline's height over width is off 1.5 by 0.01 or more;
+* the die is not exactly 1.5 times as high as it is wide, to the database
+  unit, or is not the frozen outline;
 * the placed cells fill less than 51% or more than 64% of the free area
   (placement adds buffers);
 * a cell lies in the keep-out, the keep-out lacks its placement blockage or

@@ -516,26 +516,51 @@ area that the macro pairs with their pin channels and end halos and the
 keep-out leave free. The floorplan document of the block derives every size
 and margin from the macros' pin access and gives the arithmetic.
 
-.. table:: Main sizes, run 10
+.. table:: Main sizes, run 11
 
    ===================================  ========================
    Item                                 Value
    ===================================  ========================
-   Cell area with scan flops            8,285.1 um2
+   Cell area with scan flops            8,250.4 um2
    Macro pairs, channels and keep-out   6,947.5 um2
-   Core area needed at 52%              22,880.4 um2
-   Die                                  125.334 x 188.460 um
-   Die area                             23,620.4 um2
-   Utilization of the free area         51.8%
+   Core area needed at 52%              22,813.7 um2
+   Die                                  125.334 x 188.001 um
+   Die area                             23,562.9 um2
+   Utilization of the free area         51.6%
    ===================================  ========================
 
 11. RTL freeze
 ==============
 
-The RTL is frozen at commit c10f88b, and the outline with it at a die of
-125.334 by 188.460 um (23,620.4 um2) and a core of 123.174 by 186.300 um
-(22,947.3 um2). The synthesized area of that RTL, 8,285.1 um2 with scan flops,
-fills 51.8% of the 15,999.8 um2 that the macro pairs and the keep-out leave
-free. A later change of the RTL needs a reason from a sign-off report, a
-review finding or a failing test, and is recorded with it.
+The RTL was frozen at commit c10f88b, and the outline with it. The outline
+is now a die of 125.334 by 188.001 um (23,562.9 um2), exactly 1.5 times as
+high as it is wide, with a core of 123.174 by 186.300 um (22,947.3 um2). The
+first frozen die was 0.459 um taller, because the rounding to whole rows had
+been applied to the die and not to the core. A later change of the RTL needs
+a reason from a sign-off report, a review finding or a failing test, and is
+recorded with it. The changes since the freeze are listed below.
+
+.. table:: RTL changes after the freeze
+
+   ========================  ==================================================
+   Unit                      Change and reason
+   ========================  ==================================================
+   Boundary search           The look-ahead of each slot selects its start and
+                             its existence flags by matching the start index
+                             against constants, and the hold decision does the
+                             same, so that no read of exists, start or
+                             start_prefixes can leave its range. Synthesis had
+                             warned that the reads at lines 442 to 445 could
+                             pass the end of the arrays, which gives
+                             an unknown value in four-state simulation and an
+                             arbitrary one in the netlist.
+   Configuration registers   The command queue head is selected by matching
+                             the two-bit read pointer against the three
+                             entries, for the same warning at line 74. Pointer
+                             value 3 now reads zero.
+   ========================  ==================================================
+
+The synthesized area of the changed RTL is 8,250.4 um2 with scan flops
+(47,763 cells), which fills 51.6% of the 15,999.8 um2 that the macro pairs and
+the keep-out leave free.
 

@@ -75,30 +75,40 @@ set b [expr {-2.0 * $core_margin * (1.0 + $aspect_ratio)}]
 set c [expr {4.0 * $core_margin * $core_margin - $core_area_needed}]
 set die_w [expr {(-$b + sqrt($b * $b - 4.0 * $a * $c)) / (2.0 * $a)}]
 
-# Core width in whole sites and height in whole rows, the die around it
+# Core width in whole sites and the die around it; the die height is exactly
+# 1.5 times the width (on the 1 nm grid), and the core takes the even number
+# of whole rows that fits inside the margins
 set core_w [snap_up [expr {$die_w - 2 * $core_margin}] $site_width]
 set die_w  [expr {$core_w + 2 * $core_margin}]
-set core_h [snap_up [expr {$aspect_ratio * $die_w - 2 * $core_margin}] [expr {2 * $row_height}]]
-set die_h  [expr {$core_h + 2 * $core_margin}]
+set die_h  [expr {round($aspect_ratio * $die_w * 1000) / 1000.0}]
+set core_h [expr {2 * $row_height * floor(($die_h - 2 * $core_margin) / (2 * $row_height) + 1e-9)}]
 
 # Frozen outline
 puts [format "floorplan: derived die %.3f x %.3f um, frozen die %.3f x %.3f um" \
     $die_w $die_h $frozen_die_width $frozen_die_height]
 set die_w  $frozen_die_width
 set die_h  $frozen_die_height
-set core_w [expr {$die_w - 2 * $core_margin}]
-set core_h [expr {$die_h - 2 * $core_margin}]
+if {[microns $die_h] != round($aspect_ratio * [microns $die_w])} {
+    error [format "frozen die %.3f x %.3f um is not exactly %.1f high by wide" $die_w $die_h $aspect_ratio]
+}
+set core_x0 $core_margin
+set core_y0 $core_margin_south
+set core_x1 [expr {$die_w - $core_margin}]
+set core_y1 [expr {$core_y0 + $core_rows * $row_height}]
+set core_w  [expr {$core_x1 - $core_x0}]
+set core_h  [expr {$core_y1 - $core_y0}]
+if {$core_y1 > $die_h - $core_margin_south + 1e-6} {
+    error [format "%d rows reach %.3f um, past the north margin of the %.3f um die" $core_rows $core_y1 $die_h]
+}
+puts [format "floorplan: core %.3f x %.3f um (%d rows), margins %.3f west and east, %.3f south, %.3f north" \
+    $core_w $core_h $core_rows $core_x0 $core_y0 [expr {$die_h - $core_y1}]]
 
 initialize_floorplan -site $site_name \
     -die_area  [list 0 0 $die_w $die_h] \
-    -core_area [list $core_margin $core_margin [expr {$die_w - $core_margin}] [expr {$die_h - $core_margin}]]
+    -core_area [list $core_x0 $core_y0 $core_x1 $core_y1]
 source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
-set core_x0 $core_margin
-set core_y0 $core_margin
-set core_x1 [expr {$die_w - $core_margin}]
-set core_y1 [expr {$die_h - $core_margin}]
 set core_mid_y [expr {($core_y0 + $core_y1) / 2.0}]
 
 puts [format "floorplan: %d cells, %d flops, cell area %.1f um2 with scan flops" \

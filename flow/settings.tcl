@@ -22,9 +22,15 @@ set aspect_ratio         1.5
 
 # Outline frozen with the RTL. The floorplan still derives the outline from
 # the synthesized area and reports the difference, but builds this one.
+# The height is exactly 1.5 times the width (188.001 um); the core keeps its
+# 690 rows, and the margins above and below take the rest. The core starts on
+# a whole row (0.81 um, three rows of the M2 track pattern) from the die's
+# south edge, so that the rows keep the kit's M2 tracks.
 set frozen_die_width     125.334
-set frozen_die_height    188.460
+set frozen_die_height    188.001
+set core_rows            690
 set core_margin          1.08
+set core_margin_south    0.81
 set row_height           0.27
 set site_width           0.054
 

@@ -31,8 +31,12 @@ set die_h [um [$die dy]]
 # Outline and utilization
 # =============================================================================
 
+# Height exactly 1.5 times the width, to the database unit, on the frozen outline
 set ratio [expr {$die_h / $die_w}]
-verdict outline [expr {abs($ratio - $aspect_ratio) < 0.01}] [format "%.3f x %.3f um, height over width %.3f" $die_w $die_h $ratio]
+verdict outline [expr {[$die dy] == round($aspect_ratio * [$die dx]) &&
+                       [$die dx] == [microns $frozen_die_width] && [$die dy] == [microns $frozen_die_height]}] \
+    [format "%.3f x %.3f um, height over width %.6f, frozen %.3f x %.3f um" \
+        $die_w $die_h $ratio $frozen_die_width $frozen_die_height]
 
 set monitor {}
 set macros {}

@@ -4,6 +4,10 @@
 
 source flow/load.tcl
 
+# The outline of the first pass, 125.334 x 188.460 um (height over width 1.5037)
+set die [$block getDieArea]
+$block setDieArea [odb::Rect [$die xMin] [$die yMin] [$die xMax] [expr {[$die yMin] + [microns 188.460]}]]
+
 # A cell in the keep-out
 set monitor [$block findInst u_monitor]
 set box [$monitor getBBox]
