@@ -110,14 +110,3 @@ set scan_gate_master     AND2x2_ASAP7_75t_R
 set signal_layers        M2-M7
 set clock_layers         M4-M7
 set place_density        0.62
-
-# =============================================================================
-# Clock tree
-# =============================================================================
-
-# The register files' write clocks are tapped from the register tree this
-# much ahead of the registers' mean arrival at the fast corner, which covers
-# their 50 ps hold without delay cells. The read clocks stay on the mean,
-# because the read address from host_hdr_ready has no setup slack to give.
-set macro_write_clock_offset  40.0
-set macro_clock_tolerance     5.0
