@@ -11,6 +11,10 @@ SYNTH_RUN = $(SYNTH_TOOL) tools/synth.tcl
 PNR_RUN   = $(PNR_TOOL) -no_init -exit
 PICTURE_RUN = $(PICTURE_TOOL) -no_init -exit
 
+# The hand-off SDCs take their clock arrivals from the timer that sign-off
+# uses, because the router reads the committed SDC's reference pin otherwise
+TIMER_RUN = $(PICTURE_TOOL) -no_init -exit
+
 # Equivalence and simulation checks
 SIM_TOOL  := poppy
 EQUIV_RUN  = tools/equiv.sh
