@@ -71,35 +71,8 @@ $(BACKEND_DIR)/10_eco.odb: $(BACKEND_DIR)/10_eco.inputs
 $(BACKEND_DIR)/11_final.gds: $(BACKEND_DIR)/11_final.inputs
 	STAGE_INPUT=$(BACKEND_DIR)/10_eco.odb $(PNR_RUN) flow/finish.tcl 2>&1 | tee $(BACKEND_DIR)/logs/11_final.log
 
-# =============================================================================
-# Handoff
-# =============================================================================
-
-# Views of the finished block for the chip: the GDS, the abstract, a timing
-# model and SPEF for each corner, the netlists and the SDCs. Each corner is
-# modelled in a session of its own.
-HANDOFF_DIR     ?= build/handoff
-HANDOFF_CORNERS  = SLOW TYPICAL FAST
-
-.PHONY: handoff
-handoff: $(HANDOFF_DIR)/acanthus_tlp.sha256
-
-STAGE_INPUTS_12_handoff = flow/handoff.tcl $(BACKEND_COMMON) $(BACKEND_DIR)/11_final.odb \
-                          $(BACKEND_DIR)/11_final.gds
-$(BACKEND_DIR)/12_handoff.inputs: $(BACKEND_DIR)/11_final.gds
-
-$(HANDOFF_DIR)/acanthus_tlp.sha256: $(BACKEND_DIR)/12_handoff.inputs
-	rm -rf $(HANDOFF_DIR)
-	mkdir -p $(HANDOFF_DIR)
-	grep -v '^set_driving_cell' $(FLOW_SDC) > $(HANDOFF_DIR)/acanthus_tlp_func_model.sdc
-	for corner in $(HANDOFF_CORNERS); do \
-	    HANDOFF_CORNER=$$corner HANDOFF_DIR=$(HANDOFF_DIR) STAGE_INPUT=$(BACKEND_DIR)/11_final.odb \
-	        $(PNR_RUN) flow/handoff.tcl 2>&1 | tee $(BACKEND_DIR)/logs/12_handoff_$$corner.log; \
-	done
-	cp $(BACKEND_DIR)/11_final.gds $(HANDOFF_DIR)/acanthus_tlp.gds
-	cp $(FLOW_SDC) $(SHIFT_SDC) $(HANDOFF_DIR)/
-	cd $(HANDOFF_DIR) && sha256sum $$(ls | grep -v '\.sha256$$') > acanthus_tlp.sha256.tmp
-	mv $@.tmp $@
+include flow/handoff.mk
+include flow/reports.mk
 
 # The routed layout as a picture, to read congestion and detours
 route-picture: $(BACKEND_DIR)/9_route.png
