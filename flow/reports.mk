@@ -1,0 +1,42 @@
+# -----------------------------------------------------------------------------
+# reports.mk  Slack by path class and picture of the final layout
+# -----------------------------------------------------------------------------
+
+REPORTS_DIR    ?= build/reports
+LAYOUT_PICTURE ?= $(BACKEND_DIR)/11_final_layout.png
+REPORT_TIMEOUT ?= 1800
+
+.PHONY: path-classes layout-picture
+
+# =============================================================================
+# Slack by path class
+# =============================================================================
+
+# Setup at the slow corner and hold at the fast corner, in each mode, with
+# one session for each mode and corner
+CLASS_SESSIONS := func:SLOW func:FAST shift:SLOW shift:FAST
+
+path-classes: $(REPORTS_DIR)/path_classes.rpt
+
+$(REPORTS_DIR)/path_classes.rpt: $(BACKEND_DIR)/11_final.odb scripts/path_classes.tcl scripts/path_classes.py \
+                                 $(FLOW_SDC) $(SHIFT_SDC)
+	@mkdir -p $(REPORTS_DIR)/logs
+	rm -f $(REPORTS_DIR)/path_classes*
+	for session in $(CLASS_SESSIONS); do \
+	    mode=$${session%:*}; corner=$${session#*:}; \
+	    CLASS_MODE=$$mode CLASS_CORNER=$$corner CLASS_DIR=$(REPORTS_DIR) STAGE_INPUT=$< \
+	        timeout $(REPORT_TIMEOUT) $(PNR_RUN) scripts/path_classes.tcl 2>&1 \
+	        | tee $(REPORTS_DIR)/logs/path_classes_$${mode}_$${corner}.log || exit 1; \
+	done
+	python3 scripts/path_classes.py $(REPORTS_DIR) $<
+
+# =============================================================================
+# Layout picture
+# =============================================================================
+
+layout-picture: $(LAYOUT_PICTURE)
+
+$(LAYOUT_PICTURE): $(BACKEND_DIR)/11_final.def scripts/layout_picture.tcl
+	@mkdir -p $(REPORTS_DIR)/logs
+	PICTURE_DEF=$< PICTURE_PNG=$@ timeout $(REPORT_TIMEOUT) env $(PICTURE_RUN) scripts/layout_picture.tcl 2>&1 \
+	    | tee $(REPORTS_DIR)/logs/layout_picture.log
