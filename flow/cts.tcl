@@ -57,21 +57,17 @@ set_wire_rc -clock -layer M5
 
 # Left on the clock nets, the register files and the monitor get a macro tree
 # of their own that ends about 240 ps ahead of the registers. Each macro's
-# clock pins are put behind a buffer of their own at the pins instead, which
-# the tree builder balances like a clock gate, on the register tree.
+# clock pins are put behind buffers of their own at the pins instead, which
+# the tree builder balances like clock gates, on the register tree. A
+# register file gets one buffer for its read clock and one for its write
+# clock. The write clocks are left for a branch of their own, which is built
+# after the register tree.
 set macro_buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
-set index 0
-foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} continue
-    set clock_pins {}
-    foreach iterm [$inst getITerms] {
-        if {[[$iterm getMTerm] getName] in {clk rclk wclk}} { lappend clock_pins $iterm }
-    }
+proc buffer_clock_pins {name clock_pins} {
     set clock_net [[lindex $clock_pins 0] getNet]
     lassign [[lindex $clock_pins 0] getAvgXY] found x y
-
-    set buffer [odb::dbInst_create $block $macro_buffer_master macro_clock_buffer_$index]
-    set net    [odb::dbNet_create $block macro_clock_$index]
+    set buffer [odb::dbInst_create $::block $::macro_buffer_master $name]
+    set net    [odb::dbNet_create $::block ${name}_net]
     $net setSigType CLOCK
     [$buffer findITerm A] connect $clock_net
     [$buffer findITerm Y] connect $net
@@ -81,7 +77,32 @@ foreach inst [$block getInsts] {
     }
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
+    return $buffer
+}
+
+set index 0
+set write_clock_pins {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set pins [dict create]
+    foreach iterm [$inst getITerms] {
+        set name [[$iterm getMTerm] getName]
+        if {$name in {clk rclk wclk}} { dict lappend pins $name $iterm }
+    }
+    if {[dict exists $pins clk]} {
+        buffer_clock_pins macro_clock_buffer_$index [dict get $pins clk]
+    } else {
+        buffer_clock_pins macro_read_clock_buffer_$index [dict get $pins rclk]
+        lappend write_clock_pins {*}[dict get $pins wclk]
+    }
     incr index
+}
+
+set write_clock_net [odb::dbNet_create $block macro_write_clock]
+$write_clock_net setSigType CLOCK
+foreach iterm $write_clock_pins {
+    $iterm disconnect
+    $iterm connect $write_clock_net
 }
 global_connect
 detailed_placement
@@ -113,6 +134,104 @@ read_sdc -mode func  $::env(FLOW_SDC)
 read_sdc -mode shift $::env(SHIFT_SDC)
 estimate_parasitics -placement
 report_clock_tree {func_slow func_typical func_fast} $reports/7_clock_tree_built.rpt
+
+# =============================================================================
+# Register-file write clocks
+# =============================================================================
+
+# The write clocks get a branch of their own: a driver on the clock port's
+# net beside the register tree's root buffer, and a tree below it. Buffer
+# stages are then added ahead of the driver until the write clocks arrive
+# the offset ahead of the registers' mean at the fast corner. Taken after the
+# root buffer, the branch came out 7 to 17 ps late.
+proc rising_latency {pin scene} {
+    with_output_to_variable text {report_arrival -scene $scene $pin}
+    if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+        error "cts: no rising clk arrival at [get_full_name $pin]"
+    }
+    return [expr {($early + $late) / 2.0}]
+}
+proc register_mean {scene} {
+    set sum 0.0
+    set count 0
+    foreach pin [all_registers -clock_pins -edge_triggered -rise_clock clk] {
+        set master [get_property [get_property $pin instance] ref_name]
+        if {[string match ICG* $master] || [string match fakeregfile* $master]} continue
+        set sum [expr {$sum + [rising_latency $pin $scene]}]
+        incr count
+    }
+    return [expr {$sum / $count}]
+}
+proc write_clock_pins {} {
+    set pins {}
+    foreach inst [$::block getInsts] {
+        if {[[$inst getMaster] isBlock] && [$inst findITerm wclk] ne "NULL"} {
+            lappend pins [get_pins [$inst getName]/wclk]
+        }
+    }
+    return $pins
+}
+proc write_clock_mean {scene} {
+    set arrivals [lmap pin [write_clock_pins] { rising_latency $pin $scene }]
+    return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+}
+proc add_clock_buffer {name master x y input {net ""}} {
+    set inst [odb::dbInst_create $::block [[ord::get_db] findMaster $master] $name]
+    if {$net eq ""} {
+        set net [odb::dbNet_create $::block ${name}_net]
+        $net setSigType CLOCK
+    }
+    [$inst findITerm A] connect $input
+    [$inst findITerm Y] connect $net
+    $inst setLocation [microns $x] [microns $y]
+    $inst setPlacementStatus PLACED
+    return $inst
+}
+
+set root_net    [[$block findBTerm clk] getNet]
+set root_buffer [[lindex [$root_net getITerms] 0] getInst]
+lassign [$root_buffer getLocation] root_x root_y
+set driver_x [expr {$root_x / double($dbu) + 2.0}]
+set driver_y [expr {$root_y / double($dbu)}]
+set driver [add_clock_buffer macro_write_clock_driver BUFx12f_ASAP7_75t_L $driver_x $driver_y \
+    $root_net $write_clock_net]
+detailed_placement
+clock_tree_synthesis -clk_nets macro_write_clock \
+    -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
+    -max_skew 10
+estimate_parasitics -placement
+
+set mean_fast [register_mean func_fast]
+set target    [expr {$mean_fast - $macro_write_clock_offset}]
+set error     [expr {[write_clock_mean func_fast] - $target}]
+set stages 0
+while {$error < -$macro_clock_tolerance && $stages < 8} {
+    set stage [add_clock_buffer macro_write_clock_delay_$stages BUFx4_ASAP7_75t_L \
+        $driver_x [expr {$driver_y + 0.27 * ($stages + 1)}] [[$driver findITerm A] getNet]]
+    [$driver findITerm A] disconnect
+    [$driver findITerm A] connect [[$stage findITerm Y] getNet]
+    estimate_parasitics -placement
+    set error [expr {[write_clock_mean func_fast] - $target}]
+    incr stages
+}
+detailed_placement
+estimate_parasitics -placement
+puts [format "cts: write-clock branch with %d delay stages, mean %.1f ps from the offset" $stages $error]
+if {abs($error) > 2 * $macro_clock_tolerance} {
+    puts "cts: warning: the write clocks miss the offset by more than twice the tolerance"
+}
+
+set offsets [open $reports/7_write_clock_offset.rpt w]
+puts $offsets [format "%-13s %10s %13s %13s" Scene "Mean (ps)" "Least ahead" "Most ahead"]
+foreach scene {func_slow func_typical func_fast} {
+    set mean [register_mean $scene]
+    set arrivals [lmap pin [write_clock_pins] { rising_latency $pin $scene }]
+    set line [format "%-13s %10.1f %13.1f %13.1f" $scene $mean \
+        [expr {$mean - [tcl::mathfunc::max {*}$arrivals]}] [expr {$mean - [tcl::mathfunc::min {*}$arrivals]}]]
+    puts $offsets $line
+    puts "cts: write clocks $line"
+}
+close $offsets
 
 # =============================================================================
 # Timing repair and legalization

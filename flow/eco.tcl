@@ -77,7 +77,9 @@ repair_design
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 repair_timing -setup -setup_margin $setup_margin
 unset_dont_use $hold_cells
-repair_timing -hold -hold_margin $hold_margin
+# Hold padding keeps the setup margin, or it lands on the read-enable path
+# from host_hdr_ready and leaves 2 ps of setup there
+repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
 set_dont_use $hold_cells
 
 # Only new and changed cells move: the rest is locked while they are legalized

@@ -76,8 +76,10 @@ set tap_distance         25
 # =============================================================================
 
 # The register files draw most of the current. Twice the M7 straps of the
-# first grid (each one a feed point for the chip's M8), wider M5 in the core
-# and denser M5 over the register files halve the static drop.
+# first grid (each one a feed point for the chip's M8) and wider M5 in the
+# core halve the static drop. The register files' M5 straps stay every
+# 2.16 um: at 1.08 um their vias to M6 left too few M6 tracks for the wires
+# that cross the header pair.
 set rail_width           0.018
 set m5_strap_width       0.312
 set m5_strap_spacing     0.072
@@ -92,7 +94,7 @@ set m7_strap_spacing     0.608
 set m7_strap_pitch       5.40
 set m7_strap_offset      1.20
 set sram_strap_width     0.216
-set sram_strap_pitch     1.08
+set sram_strap_pitch     2.16
 
 # =============================================================================
 # Scan
@@ -110,3 +112,14 @@ set scan_gate_master     AND2x2_ASAP7_75t_R
 set signal_layers        M2-M7
 set clock_layers         M4-M7
 set place_density        0.62
+
+# =============================================================================
+# Clock tree
+# =============================================================================
+
+# The register files' write clocks arrive this much ahead of the registers'
+# mean at the fast corner, which covers their 50 ps hold without delay
+# cells. The read clocks stay on the mean, because the read address from
+# host_hdr_ready has no setup slack to give.
+set macro_write_clock_offset  40.0
+set macro_clock_tolerance     5.0
