@@ -40,3 +40,15 @@ $(LAYOUT_PICTURE): $(BACKEND_DIR)/11_final.def scripts/layout_picture.tcl
 	@mkdir -p $(REPORTS_DIR)/logs
 	PICTURE_DEF=$< PICTURE_PNG=$@ timeout $(REPORT_TIMEOUT) env $(PICTURE_RUN) scripts/layout_picture.tcl 2>&1 \
 	    | tee $(REPORTS_DIR)/logs/layout_picture.log
+
+# The committed picture, reduced to 64 colours so that it stays small
+.PHONY: doc-picture
+doc-picture: $(LAYOUT_PICTURE)
+	convert $< -resize 75% -colors 64 PNG8:doc/layout.png
+
+# Placed and hold cells, and the use of the middle strip
+.PHONY: strip-use
+strip-use: $(BACKEND_DIR)/11_final.odb scripts/strip_use.tcl
+	@mkdir -p $(REPORTS_DIR)
+	STAGE_INPUT=$< $(PNR_RUN) scripts/strip_use.tcl 2>&1 | tee $(REPORTS_DIR)/strip_use.log
+	grep -q '^strip_use: middle strip' $(REPORTS_DIR)/strip_use.log
