@@ -83,10 +83,12 @@ sites from its nominal place until no M5 track (offset 0.012 um, pitch
 its first column and the east edge of its second.
 
 The middle strip serves the data column that faces east and the header column
-that faces west. Each register file input needs about five hold buffers near
-its pin on this kit, and the two columns have 1,448 inputs. At 0.058 um2 for
-each BUFx2 and 52% utilization that is 810 um2, or 4.8 um over the column
-height, so the strip is 5.4 um (100 sites).
+that faces west. It was sized for about five hold buffers at each of the
+1,448 register-file inputs of those two columns (810 um2 at 0.058 um2 for
+each BUFx2 and 52% utilization, or 4.8 um over the column height), so it is
+5.4 um (100 sites). The write clocks now arrive ahead of the registers
+(Section 7), so few of those buffers are needed: in run 17 the strip is 55.1%
+used, and hold cells take 1.3% of it.
 
 The east strip holds the 1,314 output flops (host_hdr_data, host_hdr_valid,
 host_rd_data and the pointers) and their lane rotation. At 0.36 um2 for each
@@ -232,7 +234,7 @@ and the monitor's M6 supply pins take their M7 vias from the monitor's own
 macro grid alone. If the core's M6 straps crossed the monitor, the core
 grid's vias and the monitor grid's would stand 8 nm apart and break V6
 spacing. Over each register file a macro grid adds M5 straps 0.216 um wide
-every 1.08 um across its M4 supply pins and joins them to the M6 straps.
+every 2.16 um across its M4 supply pins and joins them to the M6 straps.
 
 The register files draw most of the current, and the first grid (M7 every
 10.8 um, M5 0.12 um wide, register file straps 0.12 um every 2.16 um) gave
@@ -242,7 +244,12 @@ the two V5 bar cuts where a 0.12 um M5 strap crosses M6, and the register
 files' own M5 straps. Twice the M7 straps, each one fed where the chip's M8
 crosses it, M5 straps of 0.312 um with five cuts at each crossing and twice
 the register file straps brought an estimate of the drop to 46% of that of
-the first grid, with the register file power of that run. The M6 to M7 vias
+the first grid, with the register file power of that run. The register
+file straps went back to every 2.16 um (0.216 um wide) with the write-clock
+branch of Section 7. At 1.08 um their vias to M6 left too few M6 tracks for
+the wires that cross the header pair to its east-facing pins, and detailed
+routing stopped with 873 violations there (run 12). The drop of the final
+grid is given in the README. The M6 to M7 vias
 use a cut pitch of 0.34 by 0.08 um, because the default array puts V6 cuts
 34 nm apart where the rules ask for 45.
 
@@ -281,7 +288,74 @@ the chains.
    u_mon_reset_sync.stable               DFFASRHQNx1
    ====================================  ===================
 
-7. Checks
+7. Register-file clocks
+=======================
+
+The register files have a typical view only, which asks 50 ps of hold at
+every input, 55 ps under the 10% derate of single-view cells. A register
+launches at the fast corner with about 40 ps of clock-to-output, so a write
+input fed from a nearby flop misses hold when the register file is clocked
+with the registers. The write clocks are therefore built to arrive a fixed
+offset ahead of the registers' mean arrival, and the read clocks stay on the
+mean.
+
+The offset was derived from the clock tree of run 11 before any timing repair,
+with every register-file clock balanced onto the register tree, as the
+first layout had it. The table
+below gives the worst slack at each kind of register-file pin, setup at the
+slow corner and hold at the fast corner.
+
+.. table:: Register-file pins with balanced clocks, run 11 before repair
+
+   ==========  =====  ==========  ==========  ============================
+   Pins        Count  Setup (ps)  Hold (ps)   Clock
+   ==========  =====  ==========  ==========  ============================
+   wdata_in    1,280  +113.3      -21.1       wclk, 280 pins below 0 ps
+   wmask_in    1,280  +161.9      +26.5       wclk
+   waddr_in    128    +216.8      +1.1        wclk
+   wen_in      20     +314.2      +42.8       wclk
+   raddr_in    128    +2.1        -2.9        rclk
+   ren_in      20     +18.7       +23.0       rclk
+   rdata_out   1,280  +535.7      +166.1      rclk (launch)
+   ==========  =====  ==========  ==========  ============================
+
+A write clock that arrives *T* ahead of the registers gains *T* of hold at every
+write input and loses *T* of setup. The clock tree is about 1.6 times slower
+at the slow corner than at the fast one (mean arrival 251 against 155 ps), so
+an offset of *T* at the fast corner is about 1.6 *T* at the slow corner.
+
+* Hold: the worst write input needs 21 ps, and the ECO's 10 ps margin and 5 ps
+  for routing come on top, so *T* must be at least 36 ps at the fast corner.
+* Setup: the worst write input has 113 ps at the slow corner. Keeping 30 ps
+  of it for routing leaves 83 ps, so *T* may be at most 52 ps at the fast
+  corner.
+
+The offset is set to 40 ps at the fast corner (about 64 ps at the slow
+corner). The read clocks cannot move. The read address comes from
+host_hdr_ready through the header store's pop logic and has 2 ps of setup
+slack, so an earlier read clock would break it, and the read data's 166 ps of
+hold would only allow one. A write clock ahead of the read clock of the same
+register file changes nothing in operation, because the block never reads a
+row in the cycle in which it is written (the data store serves such a read
+from the packer's staging image).
+
+The write clocks get a branch of their own, built after the register tree.
+A driver on the clock port's net, beside the tree's root buffer, feeds a
+tree of their 20 pins, and buffer stages would be added ahead of the driver
+if the branch came out early. Started after the root buffer instead, the
+branch came out 7 to 17 ps late (runs 12 and 15). In run 17 the write clocks
+arrive 38.4 to 41.6 ps ahead of the registers' mean at the fast corner, 47.8
+to 50.4 ps at the typical and 65.1 to 67.9 ps at the slow corner, measured
+after the tree with placement parasitics.
+
+The registers, the read clocks and the monitor stay on the register tree,
+which is built to 30 ps of skew as before. The port registers therefore keep
+their window of 50 ps around the mean (18 to 22 ps in run 17), and the port
+budgets, which count from the registers' mean and leave the register files
+out, are unchanged. The branch adds only the driver's input to the clock
+port's net.
+
+8. Checks
 =========
 
 The floorplan check holds the placed design to the figures above. It fails

@@ -1,82 +1,191 @@
 .. ---------------------------------------------------------------------------
-.. integration.rst  Notes for placing the block in the chip
+.. integration.rst  Datasheet of the block for chip integration
 .. ---------------------------------------------------------------------------
 
 ==========================
 acanthus-tlp integration
 ==========================
 
-1. Block view
-=============
+1. Block
+========
 
-The block is a rectangle whose west and east edges are 1.5 times its north and
-south edges. Its size is given in the floorplan document for the run that
-made it, and the hand-off LEF carries it. Signals use M1 to M7, and nothing of
-the block lies above M7. The chip may cross the block on M8 and M9 only.
+acanthus_tlp is a hard block of 125.334 by 188.001 um (23,562.9 um2), whose
+west and east edges are exactly 1.5 times its north and south edges. It uses
+M1 to M7, and nothing of the block lies above M7, so the chip may cross it on
+M8 and M9 only. Its supply pins are the M7 straps. The figures in this
+document come from run 17 and its sign-off run unless a table says
+otherwise.
+
+2. Hand-off views
+=================
+
+``make handoff`` writes the views below to ``build/handoff``, with a
+checksum list (``acanthus_tlp.sha256``) and a notes file (``README.txt``).
+They are generated from the routed database and are not kept in the
+repository. The register files have a typical timing view only, which every
+corner uses under a 10% derate, so every figure that involves them (timing
+through them, their power and drop) is an estimate.
+
+.. table:: Hand-off views
+
+   ==============================  =======  ==========================================  ===============================
+   File                            Corner   Content                                     Made by
+   ==============================  =======  ==========================================  ===============================
+   acanthus_tlp.gds                all      layout, register files and monitor left     finish stage, GDS merge
+                                            as empty reference cells
+   acanthus_tlp.lef                all      abstract: die size, signal pins, M7         script over the routed database
+                                            straps as VDD and VSS pins, M1 to M7
+                                            obstructed apart from the pins
+   acanthus_tlp_{ss,tt,ff}.lib     each     timing model, one session a corner          timing model writer, from the
+                                                                                        corner's SDC without drivers
+   acanthus_tlp.v, .pg.v           all      netlist without and with supply pins        routed database
+   acanthus_tlp_{ss,tt,ff}.spef    each     parasitics                                  extraction of the routed block
+   acanthus_tlp_func_{ss,tt,ff}    each     stand-alone SDCs, port delays as plain      committed SDCs and the
+   .sdc, acanthus_tlp_shift_*.sdc           numbers against the clock port              corner's clock arrivals
+   thermal_process_monitor.*       each     monitor LEF, Liberty (ss, tt, ff) and       copied from the project's
+                                            Verilog model                               views
+   ==============================  =======  ==========================================  ===============================
+
+The GDS keeps ``fakeregfile_64x64`` (12 placed), ``fakeregfile_128x64``
+(8 placed) and ``thermal_process_monitor`` (1 placed) as empty cells, which
+the chip replaces with their layouts when it merges its GDS.
+
+The timing models and SDCs were compared once with flat routed timing, and
+the abstract and netlists with the block (the hand-off record in the run
+records). The reset ports' bound of one cycle from the clock edge holds only
+in flat timing, because the model can express it only as a recovery check
+that counts the clock tree. The model leaves out the exceptions between
+``clk`` and ``mon_clk``, which end inside the block.
+
+3. Pins
+=======
+
+The pins of each edge are spread over the core length in the order below, on
+the tracks of the layers given.
 
 .. table:: Pin edges
 
-   ======  ===========================================================
-   Edge    Ports
-   ======  ===========================================================
-   West    ``clk`` and ``rst_n`` at mid-height, ``dl_*`` ordered by DW
-           from south to north
-   East    ``host_*``, grouped by header output lane
-   North   ``cfg_*``
-   South   ``mon_clk``, ``mon_rst_n``, ``scan_*``, ``test_mode``
-   ======  ===========================================================
+   ======  ========  ===========================================================
+   Edge    Layers    Ports
+   ======  ========  ===========================================================
+   West    M4        ``dl_*`` ordered by DW from south to north, with ``clk``
+                     and ``rst_n`` at mid-height
+   East    M4, M6    ``host_*``, grouped by header output lane
+   North   M5        ``cfg_*``
+   South   M5        ``mon_clk``, ``mon_rst_n``, ``scan_*``, ``test_mode``
+   ======  ========  ===========================================================
 
-The data link layer abuts the west edge and drives the inputs within 400 ps of
-the clock, the host interface uses 550 ps each way and the configuration unit
-500 ps. Every input is timed with a ``BUFx2_ASAP7_75t_R`` driver and every
-output with a 4 fF load, so a longer chip wire needs its own repeater.
+Every input is timed with a ``BUFx2_ASAP7_75t_R`` driver and every output
+with a 4 fF load. The budgets below count from the mean clock arrival at the
+block's registers, so that a neighbour built to the same convention meets
+them. The stand-alone SDCs give them as delays against the clock port at
+each corner.
 
-2. Supply
+.. table:: Port budgets
+
+   =======================  ==========  ==========  ================================
+   Ports                    Input max   Output max  Neighbour
+   =======================  ==========  ==========  ================================
+   ``dl_*``                 400 ps      400 ps      data link layer, abutting west
+   ``host_*``               550 ps      550 ps      host interface, east
+   ``cfg_*``                500 ps      500 ps      configuration unit, north
+   =======================  ==========  ==========  ================================
+
+Every input has a minimum delay of 0 against the mean arrival. A chip wire
+longer than the neighbour's own budget allows needs its own repeater.
+
+4. Clocks
 =========
 
-The block's supply pins are its vertical M7 straps, VDD and VSS in pairs every
-10.8 um. The chip's M8 grid is expected to run horizontal straps across them,
-one VDD and one VSS strap every 21.6 um, with VDD centred 10.8 um above the
-die's south edge and VSS 21.6 um above it, and to drop vias at every crossing
-with a strap of its own net. Sign-off feeds the block at exactly those
-crossings. A different chip pitch changes the block's drop, so it needs a new
-sign-off run with the feed points of ``signoff/acanthus_tlp.power.toml``
-written again by ``scripts/power_sources.py``.
+``clk`` (1.0 GHz) enters at the west edge at mid-height and ``mon_clk``
+(100 MHz) at the south edge below the monitor. The two are asynchronous in
+functional mode. In shift mode both are driven at 100 MHz from one tester
+source and are timed as one synchronous pair. The table gives the insertion
+delay of each tree at its registers (the mean of early and late arrival) and
+the spread between its earliest and latest register.
 
-The drop from the feed points to the cells is the block's share of the drop
-limit. The chip's grid above the feed points adds its own drop, so the chip
-must keep its share within what the block leaves of 2.5% on each rail and of
-1.0% at the monitor's supply pins. The block's figures are in the README.
+.. table:: Clock trees, run 17 (ECO stage, router's extraction)
 
-The monitor draws 0.8 mW from the core supply through its M6 pins, which drop
-onto one VDD and VSS pair of M7 straps centred on it.
+   =========  =======  ================  ==============  =================
+   Clock      Corner   Insertion (ps)    Spread (ps)     Registers
+   =========  =======  ================  ==============  =================
+   clk        slow     245.7             35.0            11,625
+   clk        typical  181.8             29.3            11,625
+   clk        fast     146.4             29.6            11,625
+   mon_clk    slow     128.9             0.8             43
+   mon_clk    typical  100.8             1.6             43
+   mon_clk    fast     84.8              2.6             43
+   =========  =======  ================  ==============  =================
 
-3. Clocks and resets
-====================
+Registers on port paths lie within 22.3 ps of their clock's mean at every
+corner, against the 50 ps that the port budgets allow. The register files'
+read clocks are balanced with the registers. Their write clocks have a
+branch of their own from the clock port and arrive 38 to 42 ps ahead of the
+registers' mean at the fast corner (65 to 68 ps at the slow corner), which
+covers the register files' hold without delay cells. A chip-level timing run
+must therefore read the block flat or through its timing model, never with
+ideal clocks at the register files.
 
-``clk`` enters at the west edge at mid-height and ``mon_clk`` at the south
-edge below the monitor. The two are asynchronous in functional mode. In the
-shift mode both are driven at 100 MHz from one tester source and are timed as
-one synchronous pair.
+5. Resets
+=========
 
 Each reset is asserted asynchronously and released inside the block by a
-two-flop synchronizer. After a core reset the host must drop every header,
-pointer and row it holds, the data link layer must start its first beat with a
-new TLP at DW 0, and the configuration unit must start with a command word.
-The interface specification gives the full behaviour.
+two-flop synchronizer, two edges of its clock after the reset rises. The
+interface specification (Section 5) gives the full behaviour, and the
+neighbours' duties are summarized below.
 
-4. Monitor keep-out
-===================
+.. table:: Neighbours after a reset
+
+   ==================  ============================================================
+   Reset               What the neighbours must do
+   ==================  ============================================================
+   ``rst_n``           The host drops every header, pointer and row that it holds.
+                       The data link layer drops the interrupted TLP and starts its
+                       first beat with a new TLP at DW 0. The configuration unit
+                       drops an interrupted command and reply and starts with a
+                       command word. Every ready and valid output is 0 from the
+                       assertion until two ``clk`` edges after the release.
+   ``mon_rst_n``       Nothing. The core keeps traffic running, sends the monitor
+                       its control word again and marks the code not valid until
+                       a new code arrives.
+   ==================  ============================================================
+
+6. Supply
+=========
+
+The block's supply pins are its vertical M7 straps, 0.544 um wide, VDD and
+VSS alternating every 5.4 um (22 of each). The chip's M8 grid is expected to
+run horizontal straps across them, one VDD and one VSS strap every 21.6 um,
+with VDD centred 10.8 um above the die's south edge and VSS 21.6 um above
+it, and to drop vias at every crossing with a strap of its own net.
+Sign-off feeds the block at exactly those crossings. A different chip pitch
+changes the block's drop, so it needs a new sign-off run with the feed points
+of ``signoff/acanthus_tlp.power.toml`` written again by
+``scripts/power_sources.py``.
+
+The block's own static drop from those feed points is 0.86% on VDD and 0.85%
+on VSS, and 0.41% at the monitor's supply pins (sign-off of run 17, with the
+register files at 2 and 3 mW). The chip's grid above the feed points adds
+its own drop, which has not been measured, so the chip's share is what the
+block leaves of the limits: 1.64% on VDD, 1.65% on VSS and 0.59% at the
+monitor.
+
+7. Monitor
+==========
 
 The monitor sits at 40% of the die width from the west edge and at half the
-height, inside a keep-out of 5 um on every side. The keep-out holds no cell
-and no wire on M1 to M4. Chip wiring above the block stays on M8 and M9 and
-so never reaches the keep-out.
+height (centre 50.112, 94.000 um), inside a keep-out of 5 um on every side
+(39.112 to 61.112 um in x). The keep-out holds no cell and no wire on M1 to
+M4, and the chip must route nothing over it on M1 to M4 either. The chip's
+own wiring stays on M8 and M9 above the block and never reaches it. The
+monitor draws 0.8 mW through its M6 supply pins, which drop onto one VDD and
+VSS pair of M7 straps centred on it.
 
-5. Test
+8. Test
 =======
 
-Scan uses 16 chains from ``scan_in[k]`` to ``scan_out[k]``, whose lengths
-differ by at most one flop, shifted at 100 MHz with ``scan_en`` and
-``test_mode`` at 1. The four reset synchronizer flops are not on a chain. In
-functional mode ``scan_out`` is held at 0.
+Scan uses 16 chains from ``scan_in[k]`` to ``scan_out[k]`` of 729 flops each,
+shifted at 100 MHz with ``scan_en`` and ``test_mode`` at 1. The 41 monitor
+domain flops end chain 15 behind a lockup latch. The four reset
+synchronizer flops are not on a chain. In functional mode each ``scan_out``
+is gated by ``scan_en`` and held at 0.

@@ -43,18 +43,47 @@ and macros.
                                                                                         buffered in placement
    10   ECO and GDS        +32.0     0.0        +11.9     0         0      14,778       stronger power grid (M7 every
                                                                                         5.4 um, wider M5)
+   11   clock tree         +12.2     0.0        +6.4      not run   n/a    14,506       exact 1.5 outline; register-file
+                                                                                        pins measured before repair
+   12   detailed route     +15.3     0.0        +6.5      0         873    14,625       write clocks on a branch after
+                                                                                        the root buffer: faults over
+                                                                                        the header pair (timing at
+                                                                                        global route)
+   13   ECO and GDS        +28.2     0.0        +12.3     0         0      14,770       balanced register-file clocks
+                                                                                        on the exact outline
+   14   global route       +2.4      0.0        +5.6      27        n/a    14,439       core 1.08 um from the south
+                                                                                        edge: overflow (timing after
+                                                                                        the tree)
+   15   ECO and GDS        +17.8     0.0        +10.1     0         0      14,665       register-file M5 straps every
+                                                                                        2.16 um: the branch routes,
+                                                                                        17 ps late
+   16   ECO and GDS        +1.7      0.0        +10.1     0         0      14,645       branch from the clock port:
+                                                                                        on the offset, a hold cell on
+                                                                                        the read-enable path
+   17   ECO and GDS        +26.8     0.0        +0.6      0         0      14,645       hold repair keeps the setup
+                                                                                        margin: the final layout
    S1   sign-off, run 9    +16.7     0.0        +11.5     0         0      14,759       drop 3.16%: register-file views
                                                                                         without placeholder energy
    S2   sign-off, run 10   +33.1     0.0        +8.9      0         0      14,778       scan enable slew 349 ps: ECO
                                                                                         repairs the scan_en tree
    S3   sign-off, clean    +33.1     0.0        +8.9      0         0      14,778       SIGNOFF PASS from a clean
                                                                                         checkout of 0f83929
+   S4   sign-off, run 13   +32.2     0.0        +11.3     0         0      14,770       SIGNOFF PASS with balanced
+                                                                                        register-file clocks
+   S5   sign-off, run 16   +5.4      0.0        +11.5     0         0      14,645       SIGNOFF PASS with the write-
+                                                                                        clock branch; setup thin
+   S6   sign-off, run 17   +26.4     0.0        +6.7      0         0      14,645       SIGNOFF PASS, figures recorded
+                                                                                        in runs/signoff.csv
+   S7   sign-off, clean    S7_WNS    0.0        S7_HOLD   0         0      14,645       S7_DECIDED
+   S8   release, clean     S8_WNS    0.0        S8_HOLD   0         0      14,645       S8_DECIDED
    ===  =================  ========  =========  ========  ========  =====  ===========  ===============================
 
-Rows S1 to S3 are whole sign-off runs, whose timing is the sign-off
+Rows S1 to S8 are whole sign-off runs, whose timing is the sign-off
 command's own, with extracted parasitics and propagated clocks, and whose DRC
 column counts the router's violations in the routed layout. Their records
-are ``signoff01.rst`` to ``signoff03.rst``.
+are ``signoff01.rst`` to ``signoff05.rst`` and ``release01.rst``. Rows 11 to
+17 and S4 to S6 were made in scratch copies of the working tree, S7 and S8
+from clean checkouts of the commits that their records name.
 
 2. Lane count
 =============
