@@ -13,8 +13,8 @@ acanthus_tlp is a hard block of 125.334 by 188.001 um (23,562.9 um2), whose
 west and east edges are exactly 1.5 times its north and south edges. It uses
 M1 to M7, and nothing of the block lies above M7, so the chip may cross it on
 M8 and M9 only. Its supply pins are the M7 straps. The figures in this
-document come from run 17 and its sign-off run unless a table says
-otherwise.
+document come from run 17 and sign-off run 7 of commit 8117489 (release
+1.0) unless a table says otherwise.
 
 2. Hand-off views
 =================
@@ -164,7 +164,7 @@ of ``signoff/acanthus_tlp.power.toml`` written again by
 ``scripts/power_sources.py``.
 
 The block's own static drop from those feed points is 0.86% on VDD and 0.85%
-on VSS, and 0.41% at the monitor's supply pins (sign-off of run 17, with the
+on VSS, and 0.41% at the monitor's supply pins (sign-off run 7, with the
 register files at 2 and 3 mW). The chip's grid above the feed points adds
 its own drop, which has not been measured, so the chip's share is what the
 block leaves of the limits: 1.64% on VDD, 1.65% on VSS and 0.59% at the

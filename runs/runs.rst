@@ -74,8 +74,10 @@ and macros.
                                                                                         clock branch; setup thin
    S6   sign-off, run 17   +26.4     0.0        +6.7      0         0      14,645       SIGNOFF PASS, figures recorded
                                                                                         in runs/signoff.csv
-   S7   sign-off, clean    S7_WNS    0.0        S7_HOLD   0         0      14,645       S7_DECIDED
-   S8   release, clean     S8_WNS    0.0        S8_HOLD   0         0      14,645       S8_DECIDED
+   S7   sign-off, clean    +26.4     0.0        +6.7      0         0      14,645       SIGNOFF PASS from a clean
+                                                                                        checkout of 8117489
+   S8   release, clean     +26.4     0.0        +6.7      0         0      14,645       release 1.0: SIGNOFF PASS
+                                                                                        under --release, nothing open
    ===  =================  ========  =========  ========  ========  =====  ===========  ===============================
 
 Rows S1 to S8 are whole sign-off runs, whose timing is the sign-off
