@@ -15,8 +15,8 @@ stage and the GDS, wrote the supply feed points again and found them equal to
 the committed ones, and ran the sign-off command with ``--release``, which
 ended in SIGNOFF PASS with every check run and nothing open. The own checks
 and the hand-off set followed (23 files with the checksum list). The run took
-53 minutes, with another run on the machine. The figures equal those of sign-
-off run 7 of the same commit, and the record check held them to
+53 minutes, with another run on the machine. The figures equal those of
+sign-off run 7 of the same commit, and the record check held them to
 ``runs/signoff.csv``.
 
 .. code-block:: text
