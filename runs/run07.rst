@@ -16,13 +16,11 @@ tree and on global routes, and global routing ended without overflow. Detailed
 routing did not close: 104 markers were left, and a second call brought them
 to 80. Extraction then refused the layout for its shorts.
 
-.. code-block:: text
-
-   [INFO RSZ-0027] Inserted 600 BUFx2_ASAP7_75t_R input buffers.
-   [INFO RSZ-0028] Inserted 1350 BUFx2_ASAP7_75t_R output buffers.
-   Violations left: 26 Short on M6, 16 Lef58EolKeepOut on M5, 12 Lef58EolKeepOut on M6, 10 Metal Spacing on M4, ...
-     13 at ( 111.41 97.92 ) - ( 112.04 98.27 ): more nets than tracks
-   [ERROR RCX-0577] 48 faults of the layout; no parasitics are kept.
+The router inserted 600 input and 1,350 output buffers, left 26 shorts on
+M6, 28 end-of-line faults on M5 and M6 and 10 M4 spacings among the markers
+(13 of them at 111.41, 97.92 um, where it found more nets than tracks), and
+its extraction kept no parasitics for 48 faults of the layout. The log lines
+are in the log excerpts of the tool notes.
 
 2. Cause and fix
 ================

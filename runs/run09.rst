@@ -19,7 +19,6 @@ final DEF.
 .. code-block:: text
 
    floorplan: data pair at x 69.822, header pair at x 96.552, 6.60 um of lane band east of the keep-out
-   [INFO DRT-0199]   Number of violations = 0.
    eco: 1581 cells more, 9 nets routed again
    finish: 0 markers of the router's checker
    PASS  electrical   13 of 13 items passed

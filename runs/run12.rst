@@ -13,15 +13,16 @@ Run 12 (commit 7c330b7) gives the twenty register-file write clocks a branch
 of their own, aimed at 40 ps ahead of the registers' mean arrival at the fast
 corner, and leaves the read clocks on the register tree. The branch reached
 31 to 34 ps ahead at the fast corner, but it saved few hold cells, and
-detailed routing stopped with 873 violations over the header pair.
+detailed routing stopped with 873 violations over the header pair. The
+router named the cure as fewer wires over the register files (most over
+u_header_store.g_bank[1].g_slice[2]), or thinner supply straps across them
+(its log lines are in the log excerpts of the tool notes).
 
 .. code-block:: text
 
    cts: write-clock branch with 0 delay stages, mean 7.2 ps from the offset
    cts: write clocks func_slow          250.9          51.1          53.6
    cts: write clocks func_fast          153.0          30.9          34.2
-   [WARNING DRT-9910] 873 violations are left after 8 rounds; this call does not close the route.
-   Cure: fewer wires over blocks (most over u_header_store.g_bank\[1\].g_slice\[2\].u_ram.u_macro)
 
 2. Derivation and build
 =======================

@@ -15,12 +15,9 @@ outline. It routed with no violation, and sign-off run 4 passed it (setup
 +32.2 ps, hold +11.3 ps). It is the layout before the write-clock branch,
 against which run 17 is judged.
 
-.. code-block:: text
-
-   [INFO DRT-0199]   Number of violations = 0.
-   worst slack max 28.2
-   worst slack min 12.3
-   Design area 14770 um^2 64% utilization.
+Detailed routing ended with no violation, and after the ECO the flow read
++28.2 ps of setup and +12.3 ps of hold slack on 14,770 um2 of placed area
+(log excerpts of the tool notes).
 
 2. Against the first layout
 ===========================

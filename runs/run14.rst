@@ -13,11 +13,9 @@ Run 14 repeats run 12 with the core starting 1.080 um above the south edge,
 as on the first outline, which leaves 0.621 um between the core and the north
 edge. Global routing ended in overflow and the run stopped there.
 
-.. code-block:: text
-
-   [INFO GRT-9038] Overflow: 27 tracks on 27 gcell edges, 27 edges short of tracks.
-   [WARNING GRT-9012] 17% of the die asks for more than detailed routing can fill, up to 143% near (110.6, 130.0) um.
-   [ERROR GRT-0116] Global routing finished with congestion.
+Global routing left 27 gcell edges one track short, with 17% of the die
+above what detailed routing can fill and up to 143% near (110.6, 130.0) um,
+and stopped (log excerpts of the tool notes).
 
 2. Cause and decision
 =====================

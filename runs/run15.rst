@@ -20,9 +20,6 @@ fast corner against the 40 ps aimed at.
 
    cts: write-clock branch with 0 delay stages, mean 17.4 ps from the offset
    cts: write clocks func_fast          142.9          20.6          23.8
-   [INFO DRT-0199]   Number of violations = 0.
-   worst slack max 17.8
-   worst slack min 10.1
 
 2. Cause and fix
 ================

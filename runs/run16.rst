@@ -23,11 +23,9 @@ which took 25 ps of setup from the worst path of the design.
    cts: write clocks func_typical       183.3          47.8          50.4
    cts: write clocks func_fast          148.2          38.4          41.6
 
-   Startpoint: host_hdr_ready (input port clocked by clk)
-   Endpoint: u_header_store.g_bank[2].g_slice[2].u_ram.u_macro
-        1    0.78   18.94   32.83 1031.30 v hold18586/Y (HB1xp67_ASAP7_75t_R)
-                    80.59   13.40 1142.93 ^ u_header_store.g_bank[2].g_slice[2].u_ram.u_macro/ren_in (fakeregfile_64x64)
-                                     1.71   slack (MET)
+After the ECO the flow read +1.7 ps of setup slack on the path from
+host_hdr_ready to the read enable of u_header_store.g_bank[2].g_slice[2],
+with a delay cell (HB1xp67, 32.8 ps) on it (log excerpts of the tool notes).
 
 2. Cause and fix
 ================

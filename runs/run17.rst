@@ -19,9 +19,6 @@ it.
 .. code-block:: text
 
    cts: write clocks func_slow          245.7          65.1          67.9
-   [INFO DRT-0199]   Number of violations = 0.
-   worst slack max 26.8
-   worst slack min 0.6
    SIGNOFF PASS acanthus_tlp: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
 2. Before and after
