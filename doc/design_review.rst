@@ -84,3 +84,29 @@ covers it.
          ``host_rd_valid`` stay high until the             synchronizer, with the other five outputs
          next edge after ``rst_n`` falls
    ====  ======================================  ========  ============================================  ==========================
+
+A read of the first signed-off layout and its documents found the faults
+below. Each is fixed in the layout of run 17 or in the reports, and the last
+column names the run or check that shows the fix.
+
+.. table:: Findings on the first signed-off layout
+
+   ====  ======================================  ========  ============================================  ==========================
+   ID    Failing case                            Severity  Fix                                           Covered by
+   ====  ======================================  ========  ============================================  ==========================
+   T1    The die is 0.459 um taller than 1.5     serious   Die height exactly 1.5 times the width, the   floorplan check and its
+         times its width (ratio 1.5037), so it             core keeps its 690 rows; the floorplan check  broken case, run 11
+         overruns a 1.5 slot at the chip                   holds the ratio to the database unit
+   T2    About 6,000 hold cells, taken to pad    serious   Write clocks of the register files on a       runs 11 to 17
+         the register-file inputs and to fill              branch 40 ps ahead of the registers at the
+         the middle strip                                  fast corner; only about 1 in 8 hold cells
+                                                           led to register-file inputs, and 5,097
+                                                           remain, mostly on scan hops and port inputs
+   T3    Array reads past their range in the     minor     Selects by constant index in both units       synthesis log, bench
+         slot look-ahead and the command queue
+   T4    The monitor paths and other path        minor     Worst setup and hold by path class from the   run 17
+         classes are not shown against their               final database
+         budgets
+   T5    The routed picture hides the macros     minor     Picture with wiring hidden and density        README
+         and the keep-out                                  shaded
+   ====  ======================================  ========  ============================================  ==========================

@@ -424,7 +424,9 @@ timing is derated by 10% and figures that depend on them are estimates.
    =========  =========  =====================================================
 
 Uncertainty is 30 ps for setup and 10 ps for hold, and 5% OCV applies to cells
-and nets.
+and nets. The register files' write clocks arrive about 40 ps ahead of the
+registers at the fast corner, and their read clocks with the registers (the
+floorplan document of the block, Section 7, derives the offset).
 
 7.2 Resets
 ----------
