@@ -169,13 +169,24 @@ the reply register.
 
 The registers are 32 bits wide. Unused bits read 0 and ignore writes.
 
+This table is that of release 1.1. Release 1.0 differs in two places: ``ID``
+reads 0x41430100, and ``CONTROL`` bit 1 is unused (reads 0, ignores writes),
+so a DMWr is always a reserved type there. ``ID`` bits 31:16 hold "AC" in
+ASCII, bits 15:8 the major and bits 7:0 the minor version.
+
+``CONTROL`` bit 1 selects how Deferrable Memory Writes (Type 0x5B and 0x7B)
+are judged: at 0 (reset) as a reserved type, tagged unsupported with reason 1
+as in release 1.0; at 1 as a memory write request, under the rules of an MWr
+(the specification's Type rules). A host that never sets the bit sees release
+1.0's tags.
+
 .. table:: Register map
 
    =======  =================  ====  ===========  ==============================================
    Address  Name               Type  Reset        Content
    =======  =================  ====  ===========  ==============================================
-   0x00     ID                 RO    0x41430100   block identifier and version
-   0x01     CONTROL            RW    0x00000001   bit 0 receive enable
+   0x00     ID                 RO    0x41430101   block identifier and version
+   0x01     CONTROL            RW    0x00000001   bit 0 receive enable, bit 1 DMWr enable
    0x02     MAX_PAYLOAD        RW    0x00000000   bits 2:0 maximum payload size code
    0x03     PASID_BASE         RW    0x00000000   bits 19:6 PASID base
    0x04     PASID_ENABLE_LOW   RW    0x00000000   PASID enable set, bits 31:0
@@ -264,6 +275,15 @@ resource.
                                                ``MONITOR_CONTROL`` after the reset
    Read of a header store entry while it is    Never issued. An entry is read only after the
    written                                     edge that wrote it
+   Write to ``CONTROL`` bit 1 while a DMWr is  Free, with two outcomes allowed: the DMWr is
+   in flight (release 1.1)                     judged wholly with the old value or wholly
+                                               with the new one, never with a mix. A DMWr
+                                               whose last header DW is accepted on ``dl_*``
+                                               at or after the edge that raises
+                                               ``cfg_rsp_valid`` with the write's status
+                                               word is judged with the new value. The
+                                               counters count the tag that the header
+                                               carries.
    ==========================================  =============================================
 
 7. Timing budgets

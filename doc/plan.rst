@@ -112,6 +112,9 @@ framed by the same rule as defined ones and the TLP is tagged unsupported.
    0x4C, 0x6C    FetchAdd       3, 4  yes   atomic request
    0x4D, 0x6D    Swap           3, 4  yes   atomic request
    0x4E, 0x6E    CAS            3, 4  yes   atomic request
+   0x5B, 0x7B    DMWr           3, 4  yes   memory request if ``CONTROL``
+                                            bit 1 is 1, else reserved
+                                            (release 1.1; reserved in 1.0)
    0x80..0x9F    prefix         1 DW  no    prefix of the next TLP
    all others    reserved       rule  rule  unsupported (reason 1)
    ============  =============  ====  ====  ============================
@@ -208,8 +211,9 @@ like any other.
    2       Byte enables of memory, I/O and configuration requests: for a length
            of 1 the last byte enables must be 0000; for a longer request both
            first and last byte enables must be non-zero
-   3       4 KB crossing: a memory request (MRd, MWr) for which address bits 11:2
-           plus the length exceed 1024
+   3       4 KB crossing: a memory request (MRd, MWr, and DMWr while it is a
+           memory request) for which address bits 11:2 plus the length exceed
+           1024
    4       More than four prefixes
    5       Trailer size against type: TS bits 1:0 of 2 or 3 (a MAC trailer) on a
            TLP without OHC-C
@@ -221,7 +225,8 @@ like any other.
    ======  =====================================================================
    Reason  Rule that fails
    ======  =====================================================================
-   1       Type is reserved (not in the table of Type codes)
+   1       Type is reserved (not in the table of Type codes, or DMWr while
+           ``CONTROL`` bit 1 is 0)
    2       TS code 4 to 7
    3       A request with OHC-A and PV set whose PASID is not in the enabled set
    4       A TLP with OHC-C whose stream ID is not in the enabled set
@@ -237,6 +242,17 @@ set is 1, where *n* is PASID bits 5:0. A stream ID is enabled when its bits
 7:5 equal ``STREAM_BASE`` bits 7:5 and bit *n* of ``STREAM_ENABLE`` is 1,
 where *n* is the stream ID bits 4:0. Requests are the memory, I/O,
 configuration and atomic requests and messages.
+
+A Deferrable Memory Write (DMWr, Type 0x5B with a 3-DW base and 0x7B with a
+4-DW base, both with data) is judged by ``CONTROL`` bit 1 (release 1.1,
+Section 12). With the bit at 0 it is a reserved type, exactly as in release
+1.0: unsupported with reason 1, unless a malformed rule that applies to every
+type with data fails first. With the bit at 1 it is a memory request with data
+and follows every rule that an MWr follows: the length against
+``MAX_PAYLOAD`` and the byte enables, 4 KB crossing, prefix, trailer and OHC
+rules (malformed 1 to 5), the PASID rule (unsupported 3) and the stream rule
+(unsupported 4). Framing is the same at both values, because the size rule for
+reserved types already gives a DMWr its base and payload.
 
 5. Structure and pipeline
 =========================
@@ -565,4 +581,80 @@ recorded with it. The changes since the freeze are listed below.
 The synthesized area of the changed RTL is 8,250.4 um2 with scan flops
 (47,763 cells), which fills 51.6% of the 15,999.8 um2 that the macro pairs and
 the keep-out leave free.
+
+12. Release 1.1: Deferrable Memory Writes
+=========================================
+
+Release 1.1 completes Deferrable Memory Write requests (Section 4) and is made
+as a change of the signed-off release 1.0 layout. Release 1.0 stays buildable
+as it was signed off.
+
+12.1 Function
+-------------
+
+.. table:: Changes of release 1.1
+
+   ======================  ====================================================
+   Item                    Change
+   ======================  ====================================================
+   ``CONTROL`` bit 1       DMWr enable, read and write, reset 0. At 0 every
+                           TLP gets the tag that release 1.0 gives it.
+   Type class              Type 0x5B and 0x7B are memory requests with data
+                           while the bit is 1 (Table of Type codes)
+   ``ID``                  version 1.1, which reads 0x41430101 (bits 15:8 the
+                           major and bits 7:0 the minor version, as in 1.0,
+                           which reads 0x41430100)
+   Framing, extraction     unchanged
+   ======================  ====================================================
+
+The bit is one register in the configuration unit. It is written in the cycle
+in which the configuration engine takes the data word of a ``CONTROL`` write
+from its command queue, the same cycle as bit 0, and it feeds the type class of
+every lane in stage 5 without a further register. A TLP whose header is in
+stage 5 in the cycle after that write edge, or later, is judged with the new
+value; one whose header was in stage 5 at or before it, with the old one. The
+rule check reads the bit once for each header, in the one cycle of stage 5,
+so each TLP is judged wholly under one value. At the pins this gives the
+outcomes in the interface specification (Requests that meet): a DMWr whose
+last header DW is accepted at the pins at or after the edge that raises
+``cfg_rsp_valid`` with the write's status word is judged with the new value,
+and one that is in flight while the write is made is judged with either value,
+never with a mix of the two. The malformed and unsupported counters count the
+tag that the header carries.
+
+12.2 Method of the change
+-------------------------
+
+The change is made without a new floorplan, placement or clock tree, so that
+the views that the chip took from release 1.0 stay valid outside the changed
+logic. The 1.0 layout has no spare cells, so the change adds cells on the base
+layers and rewires on every routing layer it needs (an all-layer change).
+
+* The RTL, the reference model and the testbench of release 1.1 are patches
+  to the frozen 1.0 files. The build applies them to a copy, so the 1.0 files
+  and scripts, and the 1.0 layout that they rebuild, stay exactly as they are.
+* The patched RTL is synthesized by the same script as release 1.0. The
+  registers keep their RTL names in both netlists, so every register, port and
+  macro pin is a named cut point. The changed points are found by query: each
+  register input and output port whose function of the cut points differs
+  between the 1.0 layout's netlist (in functional mode) and the new synthesis,
+  and the new register.
+* For each changed point, its logic cone in the new synthesis is copied into the
+  1.0 database, down to gates whose function already exists as a net there
+  (found by simulation of both netlists from the same cut-point values, and
+  confirmed by the equivalence proof at the end). Gates of the old layout that
+  drive nothing after the rewiring are removed.
+* The new register is a scan flop like every other. It joins one of the 15
+  chains of 729 flops (chain 15 holds 730 and ends in the monitor domain),
+  after the flop of those chains that is nearest to it, so every chain then
+  holds 729 or 730 flops. It is clocked from the nearest leaf net of the clock
+  tree that already clocks configuration registers, and no other cell of the
+  clock tree changes.
+* New cells are placed with every other cell locked. Only nets whose pins
+  changed are rerouted, after the fill is removed and before it is put back.
+  Timing and hold are repaired on the changed nets only if they miss.
+* The layout is then proved equal to the patched RTL, and signed off under its
+  own configuration, which compares it with the 1.0 layout: ports, pins, pin
+  order, outline, placement and clock tree kept, apart from the listed cells of
+  the change.
 
