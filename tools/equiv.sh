@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # -----------------------------------------------------------------------------
-# equiv.sh  Placed netlist against the RTL with eqcheck
+# equiv.sh  Placed or final netlist against the RTL with eqcheck
 # -----------------------------------------------------------------------------
 
 set -euo pipefail
