@@ -151,6 +151,7 @@ check-cases: $(FLOW_DIR)/6_dplace.odb
 
 -include flow/backend.mk
 -include verif.mk
+-include eco/eco.mk
 
 # =============================================================================
 # Continuous integration
@@ -196,9 +197,11 @@ SIGNOFF_FLAGS ?=
 signoff-run: finish kit-views
 	signoff run $(SIGNOFF_CONFIG) -j 8 $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)
 
-# Targets that the sign-off command does not measure
+# Targets that the sign-off command does not measure. Sign-off's comparison
+# with the RTL leaves the payload counts (full-adder trees from synthesis) to
+# random runs, so the final netlist is also proved equal to the RTL here.
 signoff-own: finish
-	$(MAKE) scan-sim xcheck-placed VERIF_DB=$(FINAL_DIR)/11_final.odb VERIF_DIR=build/verif-final
+	$(MAKE) scan-sim xcheck-placed equiv VERIF_DB=$(FINAL_DIR)/11_final.odb VERIF_DIR=build/verif-final
 	python3 scripts/check_keepout.py $(FINAL_DIR)/11_final.def
 	python3 tests/cases/break_keepout.py $(FINAL_DIR)/11_final.def build/verif-final/broken_keepout.def
 	! python3 scripts/check_keepout.py build/verif-final/broken_keepout.def
