@@ -12,9 +12,12 @@ Netlist verification
 Three checks follow the flow as far as legal placement. The placed netlist is
 proved equal to the RTL in functional mode, every scan chain of the placed
 netlist is shifted in the simulator, and the RTL and the synthesized netlist
-are simulated from an unknown state through both resets. Each check has a
-make target and a second target that runs it on a broken input and passes only
-if the check fails there. The targets are listed in the table below.
+are simulated from an unknown state through both resets. ``make
+signoff-own`` runs the same three checks on the final netlist of the routed
+layout, and ``make eco-own`` on the final netlist of release 1.1 against its
+patched RTL and with its own chain list. Each check has a make target and a
+second target that runs it on a broken input and passes only if the check
+fails there. The targets are listed in the table below.
 
 .. table:: Make targets
 
@@ -49,9 +52,9 @@ without tap cells. The proof is run under the conditions below.
   rule is off, because it cannot be kept with two clocks.
 * Registers are matched freely, and every power-up state of the netlist must
   behave as some power-up state of the RTL.
-* An unknown value of the RTL may be matched by any value. The RTL reads past
-  the end of small arrays in the control registers and the boundary search,
-  where synthesis is free to choose.
+* An unknown value of the RTL may be matched by any value. No read of the RTL
+  leaves its array since the change recorded in the specification (RTL
+  changes after the freeze), so this setting now has no case to act on.
 * The stage files of the flow's own synthesis run guide the search. Without
   them no proof is found.
 * The run has a wall-clock budget of 600 s and 4 threads.
@@ -162,8 +165,8 @@ The checks leave the following to sign-off or to no one.
 * Unknown values on data outputs (``host_hdr_data``, ``host_rd_data``,
   ``cfg_rsp_data``), and any output under traffic. Only idle inputs are
   applied after reset.
-* Netlists after the clock tree and routing. The checks stop at legal
-  placement.
+* Netlists between legal placement and the final layout (after the clock tree
+  and before routing). The final netlist is checked by ``make signoff-own``.
 
 7. Run times
 ============
@@ -176,7 +179,7 @@ the flow already up to date.
    =================  ==========
    Target             Wall time
    =================  ==========
-   ``equiv``          25 s
+   ``equiv``          25 s (18 s on the final netlist)
    ``equiv-case``     100-120 s
    ``scan-sim``       2 s
    ``scan-sim-case``  2 s

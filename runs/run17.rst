@@ -9,7 +9,8 @@ Run 17: the final layout
 1. Result
 =========
 
-Run 17 is the layout of commit FINAL_COMMIT: the exact outline of run 11,
+Run 17 is the layout of commit 94bb272, unchanged up to the release commit
+8117489: the exact outline of run 11,
 the register-file write clocks on a branch from the clock port that arrives
 38.4 to 41.6 ps ahead of the registers' mean at the fast corner, the
 register files' M5 straps every 2.16 um, and an ECO whose hold repair keeps
