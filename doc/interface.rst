@@ -175,10 +175,12 @@ so a DMWr is always a reserved type there. ``ID`` bits 31:16 hold "AC" in
 ASCII, bits 15:8 the major and bits 7:0 the minor version.
 
 ``CONTROL`` bit 1 selects how Deferrable Memory Writes (Type 0x5B and 0x7B)
-are judged: at 0 (reset) as a reserved type, tagged unsupported with reason 1
-as in release 1.0; at 1 as a memory write request, under the rules of an MWr
-(the specification's Type rules). A host that never sets the bit sees release
-1.0's tags.
+are judged: at 0 (reset) as a reserved type, tagged as in release 1.0
+(unsupported with reason 1 unless malformed reason 1, 4 or 5 applies); at 1
+as the MWr of the same base, under every rule of an MWr (the specification's
+Type rules). A host that never sets the bit sees release 1.0's tags. Because
+release 1.0 ignored writes to bit 1, a host that writes ``CONTROL`` with bit
+1 set, without a read-modify-write, enables DMWr in release 1.1.
 
 .. table:: Register map
 
@@ -275,15 +277,27 @@ resource.
                                                ``MONITOR_CONTROL`` after the reset
    Read of a header store entry while it is    Never issued. An entry is read only after the
    written                                     edge that wrote it
-   Write to ``CONTROL`` bit 1 while a DMWr is  Free, with two outcomes allowed: the DMWr is
-   in flight (release 1.1)                     judged wholly with the old value or wholly
-                                               with the new one, never with a mix. A DMWr
-                                               whose last header DW is accepted on ``dl_*``
-                                               at or after the edge that raises
-                                               ``cfg_rsp_valid`` with the write's status
-                                               word is judged with the new value. The
+   Write to ``CONTROL`` bit 1 while a DMWr is  Two outcomes are allowed: the DMWr is judged
+   in flight (release 1.1)                     wholly with the old value or wholly with the
+                                               new one, never with a mix. A DMWr whose last
+                                               header DW (base header and OHC-A to OHC-C) is
+                                               accepted on ``dl_*`` at or after the first
+                                               edge at which ``cfg_rsp_valid`` is high with
+                                               the write's status word is judged with the
+                                               new value. One whose header was on the east
+                                               pins before the write's data word was
+                                               accepted was judged with the old value. The
                                                counters count the tag that the header
                                                carries.
+   Several writes to ``CONTROL`` bit 1         Each applies from its own write, in command
+   (release 1.1)                               order, so the last one written holds. A write
+                                               that leaves the bit as it was changes
+                                               nothing. A burst that writes ``CONTROL``
+                                               writes the bit even if its status is 2 or 3.
+                                               A core reset clears the bit. A read that
+                                               returns the bit gives its value when the
+                                               read was made, not that under which earlier
+                                               DMWrs were judged.
    ==========================================  =============================================
 
 7. Timing budgets

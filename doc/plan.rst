@@ -246,13 +246,15 @@ configuration and atomic requests and messages.
 A Deferrable Memory Write (DMWr, Type 0x5B with a 3-DW base and 0x7B with a
 4-DW base, both with data) is judged by ``CONTROL`` bit 1 (release 1.1,
 Section 12). With the bit at 0 it is a reserved type, exactly as in release
-1.0: unsupported with reason 1, unless a malformed rule that applies to every
-type with data fails first. With the bit at 1 it is a memory request with data
-and follows every rule that an MWr follows: the length against
-``MAX_PAYLOAD`` and the byte enables, 4 KB crossing, prefix, trailer and OHC
-rules (malformed 1 to 5), the PASID rule (unsupported 3) and the stream rule
-(unsupported 4). Framing is the same at both values, because the size rule for
-reserved types already gives a DMWr its base and payload.
+1.0: unsupported with reason 1, unless one of the malformed rules that apply
+to every TLP with data fails first (reason 1 for the length against
+``MAX_PAYLOAD``, 4 and 5). With the bit at 1 it is judged as the MWr of the
+same base (MWr32 for 0x5B, MWr64 for 0x7B) with the same fields, so every
+rule that an MWr follows applies: malformed 1 to 5 and unsupported 2 to 4.
+Malformed 6 does not apply, because a memory request needs no OHC-A. Framing
+is the same at both values, because the size rule for reserved types already
+gives a DMWr its base and payload, and the internal header keeps the received
+Type.
 
 5. Structure and pipeline
 =========================
@@ -612,15 +614,17 @@ in which the configuration engine takes the data word of a ``CONTROL`` write
 from its command queue, the same cycle as bit 0, and it feeds the type class of
 every lane in stage 5 without a further register. A TLP whose header is in
 stage 5 in the cycle after that write edge, or later, is judged with the new
-value; one whose header was in stage 5 at or before it, with the old one. The
-rule check reads the bit once for each header, in the one cycle of stage 5,
-so each TLP is judged wholly under one value. At the pins this gives the
-outcomes in the interface specification (Requests that meet): a DMWr whose
-last header DW is accepted at the pins at or after the edge that raises
-``cfg_rsp_valid`` with the write's status word is judged with the new value,
-and one that is in flight while the write is made is judged with either value,
-never with a mix of the two. The malformed and unsupported counters count the
-tag that the header carries.
+value, and one whose header was in stage 5 at or before it with the old one.
+The rule check reads the bit once for each header, in the one cycle of stage
+5, so each TLP is judged wholly under one value. The status word of the write
+is loaded into the reply register no earlier than the cycle after the write
+edge, and a header reaches stage 5 at least four cycles after its last DW is
+accepted (the base header and OHC-A to OHC-C, which extraction reads). A DMWr
+whose last header DW is accepted at or after the first edge at which
+``cfg_rsp_valid`` is high with that status word is therefore judged with the
+new value. The outcomes at the pins are given in the interface specification
+(Requests that meet). The malformed and unsupported counters count the tag
+that the header carries.
 
 12.2 Method of the change
 -------------------------
@@ -633,28 +637,44 @@ layers and rewires on every routing layer it needs (an all-layer change).
 * The RTL, the reference model and the testbench of release 1.1 are patches
   to the frozen 1.0 files. The build applies them to a copy, so the 1.0 files
   and scripts, and the 1.0 layout that they rebuild, stay exactly as they are.
-* The patched RTL is synthesized by the same script as release 1.0. The
-  registers keep their RTL names in both netlists, so every register, port and
-  macro pin is a named cut point. The changed points are found by query: each
-  register input and output port whose function of the cut points differs
-  between the 1.0 layout's netlist (in functional mode) and the new synthesis,
-  and the new register.
-* For each changed point, its logic cone in the new synthesis is copied into the
-  1.0 database, down to gates whose function already exists as a net there
-  (found by simulation of both netlists from the same cut-point values, and
-  confirmed by the equivalence proof at the end). Gates of the old layout that
-  drive nothing after the rewiring are removed.
-* The new register is a scan flop like every other. It joins one of the 15
-  chains of 729 flops (chain 15 holds 730 and ends in the monitor domain),
-  after the flop of those chains that is nearest to it, so every chain then
-  holds 729 or 730 flops. It is clocked from the nearest leaf net of the clock
-  tree that already clocks configuration registers, and no other cell of the
-  clock tree changes.
-* New cells are placed with every other cell locked. Only nets whose pins
-  changed are rerouted, after the fill is removed and before it is put back.
-  Timing and hold are repaired on the changed nets only if they miss.
-* The layout is then proved equal to the patched RTL, and signed off under its
-  own configuration, which compares it with the 1.0 layout: ports, pins, pin
-  order, outline, placement and clock tree kept, apart from the listed cells of
-  the change.
-
+* The RTL confines the change to the type that the class decode of each lane
+  reads (``class_type``, from a small module of its own) and to the
+  configuration registers. Each internal header keeps the received Type.
+* The patched RTL is synthesized by the same script as release 1.0, and the
+  class type module on its own. The registers keep their RTL names, so every
+  register, port and macro pin is a named cut point. The changed points are
+  found by query: each register input, macro input and output port whose
+  values differ between the 1.0 layout's netlist (in functional mode) and the
+  new synthesis over 131,072 random cut-point patterns, and each point that an
+  added register reaches. The set must equal the one listed with the change
+  (the header status, reason and tag registers of the five lanes, two reply
+  bits and the new register), or the stage stops.
+* In each lane, a copy of the class type module is placed on the lane's Type
+  register outputs, and it drives every load of those Type bits that lies
+  inside the cone of the lane's changed points, in the polarity that each load
+  sees. Loads that also reach unchanged points (the header's Type field) keep
+  the received Type, and a load that reaches both stops the stage.
+* The reply bits of the configuration registers take the cone of the new
+  synthesis, copied down to nets whose values the 1.0 netlist already has.
+  Gates of the 1.0 layout that drive nothing afterwards are removed.
+* The edited netlist is simulated against the new synthesis on 32,768 further
+  patterns at every compare point before anything is written, and proved
+  equal to the patched RTL by the equivalence checker at the end.
+* The new register is a scan flop like every other. Each of the 16 chains
+  holds 729 flops (chain 15 also holds the lockup latch in front of its
+  monitor-domain flops), and the new flop joins one of chains 0 to 14 after
+  the flop of those chains that is nearest to it, so the chains hold 729 or
+  730 flops. It is clocked from the nearest leaf net of the clock tree that
+  already clocks configuration registers, and no other cell of the clock tree
+  changes.
+* The stage starts from the routed 1.0 database, removes the fill, makes the
+  edits inside an incremental global route, places the new cells with every
+  other cell locked, and routes again only the nets whose pins changed, after
+  their wires are destroyed. The router may still shift neighbouring wires. It
+  then repairs timing on the new cells alone (every 1.0 cell is kept as it is),
+  routes the nets that the repair touched, restores the fill, connects the
+  supplies and writes the GDS. It reads committed files only and runs at a
+  pinned thread count.
+* The layout is signed off under its own configuration, which compares it
+  with the 1.0 layout: ports, pins, pin order, outline, placement and clock
+  tree kept, apart from the listed cells of the change.
