@@ -10,6 +10,7 @@ VERIF_CASES := $(VERIF_DIR)/cases
 SCAN_NETLIST  := $(NETLIST_DIR)/$(TOP)_scan.v
 EQUIV_NETLIST := $(NETLIST_DIR)/$(TOP)_equiv.v
 EQUIV_HINTS   ?= $(FLOW_DIR)/stages
+SCAN_CHAINS   ?= $(FLOW_DIR)/scan_chains.txt
 
 CELL_MODELS := $(VERIF_DIR)/sim/cells.v
 SIM_MODELS  := $(CELL_MODELS) models/fakeregfile_64x64.v models/fakeregfile_128x64.v \
@@ -58,7 +59,7 @@ SCAN_DIR := $(VERIF_DIR)/scan
 
 scan-sim: $(SCAN_NETLIST) $(CELL_MODELS)
 	@mkdir -p $(SCAN_DIR)
-	python3 tests/scan_chains.py $(FLOW_DIR)/scan_chains.txt $(SCAN_NETLIST) $(SCAN_DIR)/chains.svh
+	python3 tests/scan_chains.py $(SCAN_CHAINS) $(SCAN_NETLIST) $(SCAN_DIR)/chains.svh
 	$(SIM_RUN) --top scan_shift_tb -I $(SCAN_DIR) tests/scan_shift_tb.sv $(SCAN_NETLIST) $(SIM_LIBRARY) \
 	    2>&1 | tee $(SCAN_DIR)/scan_sim.log
 	grep -q "^scan-sim: 16 of 16 chains pass" $(SCAN_DIR)/scan_sim.log
