@@ -25,6 +25,22 @@ proc must_find {kind name} {
     return $found
 }
 
+# A pin that may take any of several nets of the same value takes the one
+# whose driver is nearest to the given place
+proc nearest_candidate {token x y} {
+    set best {}
+    foreach name [dict get $::choices $token] {
+        set net [must_find Net $name]
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} continue
+        lassign [[$driver getInst] getLocation] dx dy
+        set span [expr {abs($dx - $x) + abs($dy - $y)}]
+        if {$best eq "" || $span < [lindex $best 0]} { set best [list $span $net] }
+    }
+    if {$best eq ""} { error "apply: no candidate of $token has a driver" }
+    return [lindex $best 1]
+}
+
 proc pin_sets {} {
     set pins {}
     foreach net [$::block getNets] {
@@ -83,6 +99,9 @@ global_route -start_incremental
 # =============================================================================
 
 foreach name $eco_new_nets { odb::dbNet_create $block $name }
+set choices {}
+foreach choice $eco_choices { dict set choices {*}$choice }
+set deferred {}
 
 set new_cells {}
 foreach cell $eco_new_cells {
@@ -96,10 +115,18 @@ foreach flop $eco_added_flops {
     set inst [odb::dbInst_create $block [$db findMaster $master_name] $name]
     lappend new_cells $inst
     [$inst findITerm QN] connect [must_find Net $output_net]
-    [$inst findITerm D]  connect [must_find Net $data_net]
+    if {[dict exists $choices $data_net]} {
+        lappend deferred [list $name D $data_net]
+    } else {
+        [$inst findITerm D] connect [must_find Net $data_net]
+    }
 }
 foreach pin $eco_new_pins {
     lassign $pin name pin_name net_name
+    if {[dict exists $choices $net_name]} {
+        lappend deferred $pin
+        continue
+    }
     [[must_find Inst $name] findITerm $pin_name] connect [must_find Net $net_name]
 }
 
@@ -111,7 +138,11 @@ foreach pin $eco_rewired_pins {
         error "apply: $name/$pin_name is on [[$iterm getNet] getName], not $old_net"
     }
     $iterm disconnect
-    $iterm connect [must_find Net $new_net]
+    if {[dict exists $choices $new_net]} {
+        $iterm connect [nearest_candidate $new_net {*}[[must_find Inst $name] getLocation]]
+    } else {
+        $iterm connect [must_find Net $new_net]
+    }
 }
 
 # Old gates that now drive nothing
@@ -147,30 +178,47 @@ puts "apply: [llength $new_cells] cells added, [llength $eco_removed_cells] remo
 # =============================================================================
 
 # Each new cell starts at the mean of its placed neighbours, taken in a few
-# sweeps so that cells between new cells follow
+# sweeps so that cells between new cells follow. An added register follows
+# its data input alone, so that it stays beside the logic that writes it and
+# its output net runs to the readers.
+set added_names {}
+foreach flop $eco_added_flops { lappend added_names [lindex $flop 0] }
 set placed {}
 foreach inst [$block getInsts] { dict set placed [$inst getName] 1 }
 foreach inst $new_cells { dict unset placed [$inst getName] }
-for {set sweep 0} {$sweep < 8} {incr sweep} {
-    foreach inst $new_cells {
-        set sum_x 0; set sum_y 0; set count 0
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
-            foreach other [$net getITerms] {
-                set neighbour [$other getInst]
-                if {$neighbour eq $inst || ![dict exists $placed [$neighbour getName]]} continue
-                lassign [$neighbour getLocation] x y
-                incr sum_x $x; incr sum_y $y; incr count
+
+proc place_sweeps {cells count} {
+    for {set sweep 0} {$sweep < $count} {incr sweep} {
+        foreach inst $cells {
+            set sum_x 0; set sum_y 0; set neighbours 0
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+                if {[$inst getName] in $::added_names && [[$iterm getMTerm] getName] ne "D"} continue
+                foreach other [$net getITerms] {
+                    set neighbour [$other getInst]
+                    if {$neighbour eq $inst || ![dict exists $::placed [$neighbour getName]]} continue
+                    lassign [$neighbour getLocation] x y
+                    incr sum_x $x; incr sum_y $y; incr neighbours
+                }
             }
-        }
-        if {$count > 0} {
-            $inst setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
-            $inst setPlacementStatus PLACED
-            dict set placed [$inst getName] 1
+            if {$neighbours > 0} {
+                $inst setLocation [expr {$sum_x / $neighbours}] [expr {$sum_y / $neighbours}]
+                $inst setPlacementStatus PLACED
+                dict set ::placed [$inst getName] 1
+            }
         }
     }
 }
+
+# Pins with a choice of nets are connected once their cell has a place
+place_sweeps $new_cells 8
+foreach pin $deferred {
+    lassign $pin name pin_name token
+    set inst [must_find Inst $name]
+    [$inst findITerm $pin_name] connect [nearest_candidate $token {*}[$inst getLocation]]
+}
+place_sweeps $new_cells 8
 foreach inst $new_cells {
     if {[$inst getPlacementStatus] ne "PLACED"} { error "apply: [$inst getName] has no placed neighbour" }
 }

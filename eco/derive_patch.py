@@ -31,6 +31,7 @@ import sys
 from collections import defaultdict
 
 PATTERNS = 16384
+CANDIDATES = 400
 PASSES = 8
 SEED = 20261221
 PREFIX = "eco_dmwr"
@@ -694,7 +695,9 @@ def main():
                 behind.add(net)
                 frontier.extend(load for load, _ in old.loads.get(net, []) if load not in ("port", "assign"))
 
-    by_value = {}
+    # Every old net of a value is a candidate, and the change stage picks the
+    # one nearest to the cell that reads it
+    by_value = defaultdict(list)
     clock_nets = set()
     for name, kind in old.kind.items():
         if kind in ("state", "macro"):
@@ -707,9 +710,19 @@ def main():
             continue
         if old_seen[net] != 3:
             continue
-        candidate = (net in old.netlist.inputs, depth(net), net)
-        if value not in by_value or candidate < by_value[value]:
-            by_value[value] = candidate
+        by_value[value].append((net in old.netlist.inputs, depth(net), net))
+    for value in by_value:
+        by_value[value] = [net for _, _, net in sorted(by_value[value])[:CANDIDATES]]
+
+    choices = {}
+
+    def choose(nets):
+        if len(nets) == 1:
+            return nets[0]
+        key = tuple(nets)
+        if key not in choices:
+            choices[key] = f"choice:{len(choices) + 1}"
+        return choices[key]
 
     # New state elements keep their names and take the old netlist's scan flop
     new_cells = []
@@ -745,7 +758,7 @@ def main():
         if driver and driver[0] != "assign":
             master = new.netlist.instances[driver[0]][0]
         if value in by_value and not (master and master.startswith("TIE")):
-            mapped[net] = by_value[value][2]
+            mapped[net] = choose(by_value[value])
             return mapped[net]
         cut = new_cuts.get(net)
         if cut is not None:
@@ -818,7 +831,7 @@ def main():
             if register in old.kind:
                 family = {old.outputs_of[register]["QN"]: 1}
                 true_nets = sorted(net for net, polarity in plan_family(register).items() if polarity == 0)
-                bound[port] = true_nets[0] if true_nets else add_cell(
+                bound[port] = choose(true_nets) if true_nets else add_cell(
                     "INVx1_ASAP7_75t_R", {"A": old.outputs_of[register]["QN"]}, "Y")
             else:
                 inverted = copy(new.outputs_of[register]["QN"])
@@ -866,14 +879,18 @@ def main():
         added.append({"name": name, "master": scan_master, "QN": output_net, "D": data_net})
 
     # Old gates that drive nothing once the changed points are rewired
+    choice_nets = {token: list(nets) for nets, token in choices.items()}
     loads = {net: list(items) for net, items in old.loads.items()}
     for name, pin, net, target in rewired:
         loads[net].remove((name, pin))
-        loads.setdefault(target, []).append((name, pin))
+        for candidate in choice_nets.get(target, [target]):
+            loads.setdefault(candidate, []).append((name, pin))
     for cell, pin, net in connections:
-        loads.setdefault(net, []).append((cell, pin))
+        for candidate in choice_nets.get(net, [net]):
+            loads.setdefault(candidate, []).append((cell, pin))
     for flop in added:
-        loads.setdefault(flop["D"], []).append((flop["name"], "D"))
+        for candidate in choice_nets.get(flop["D"], [flop["D"]]):
+            loads.setdefault(candidate, []).append((flop["name"], "D"))
     removed = []
     queue = [net for _, _, net, _ in rewired]
     while queue:
@@ -909,7 +926,11 @@ def main():
     for name, (master, pins) in old.netlist.instances.items():
         if name not in removed_set:
             patched.instances[name] = (master, {pin: list(bits) for pin, bits in pins.items()})
+    def first(net):
+        return choice_nets[net][0] if net in choice_nets else net
+
     for name, pin, net, target in rewired:
+        target = first(target)
         master, pins = patched.instances[name]
         if pin in pins:
             pins[pin] = [target]
@@ -920,9 +941,9 @@ def main():
     for cell, master, _ in new_cells:
         patched.instances[cell] = (master, {})
     for cell, pin, net in connections:
-        patched.instances[cell][1][pin] = [net]
+        patched.instances[cell][1][pin] = [first(net)]
     for flop in added:
-        patched.instances[flop["name"]] = (flop["master"], {"D": [flop["D"]], "QN": [flop["QN"]]})
+        patched.instances[flop["name"]] = (flop["master"], {"D": [first(flop["D"])], "QN": [flop["QN"]]})
     check = Design(patched, library, "patched")
     for number in range(2):
         generator = random.Random(SEED + 1000 + number)
@@ -970,6 +991,10 @@ def main():
         for flop in added:
             out.write(f"    {{{{{odb_inst(flop['name'])}}} {flop['master']} {{{odb_net(flop['QN'])}}} "
                       f"{{{odb_net(flop['D'])}}}}}\n")
+        out.write("}\n")
+        out.write("set eco_choices {\n")
+        for token, nets in sorted(choice_nets.items()):
+            out.write(f"    {{{token} {{{' '.join('{' + odb_net(net) + '}' for net in nets)}}}}}\n")
         out.write("}\n")
         out.write("set eco_removed_cells {\n")
         for name in removed:

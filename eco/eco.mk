@@ -116,7 +116,7 @@ eco-signoff-run: eco-finish eco-frozen kit-views
 # changed layout and against the patched RTL
 # The proof is called directly, because make's equiv target would bring the
 # release synthesis up to date from the patched RTL
-eco-own: eco-finish
+eco-own: eco-finish eco-checks
 	$(MAKE) scan-sim xcheck-placed VERIF_DB=$(ECO_FINAL).odb VERIF_DIR=$(ECO_DIR)/verif \
 	    SCAN_CHAINS=$(ECO_DIR)/scan_chains.txt
 	RTL_FILES="$(ECO_RTL_FILES)" $(EQUIV_RUN) $(ECO_DIR)/verif/equiv $(ECO_DIR)/verif/netlist/acanthus_tlp_equiv.v \

@@ -92,16 +92,16 @@ reason = "held words, captured only while the synchronized request of their hand
 # Change against release 1.0
 # =============================================================================
 
-# Bounds derived in the change's run record: the edit list's cells and the
-# repair's one hold buffer; the nets whose pins changed and the neighbours
-# that the router moved
+# Bounds derived in the change's run record: the cells of the edit list (the
+# repair adds none), and the nets whose pins changed with the neighbours that
+# the detailed router moved to make room
 [[goal]]
 figure = "cells_added"
-max    = 97
+max    = 96
 
 [[goal]]
 figure = "nets_rerouted"
-max    = 329
+max    = 309
 
 [[goal]]
 figure = "cells_moved"
