@@ -176,7 +176,7 @@ ci-function: kit-views
 ci-early: $(FLOW_DIR)/6_dplace.def kit-views
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/6_dplace.def -j $(SIGNOFF_CORES) --out build/signoff/ci-early
 
-ci: ci-function bench-lanes ci-flow check-cases verif xcheck-placed verif-cases ci-early
+ci: ci-function ci-eco bench-lanes ci-flow check-cases verif xcheck-placed verif-cases ci-early
 
 # =============================================================================
 # Sign-off
@@ -211,7 +211,8 @@ signoff-own: finish
 	python3 scripts/vt_share.py build/verif-final/netlist/acanthus_tlp_scan.v
 	STAGE_INPUT=$(FINAL_DIR)/11_final.odb $(PNR_RUN) scripts/check_floorplan.tcl
 
-signoff: power-sources signoff-run signoff-own
+# Release 1.0, then release 1.1 as a change on its routed database
+signoff: power-sources signoff-run signoff-own eco-signoff
 
 # Release: every check under the release bars, with nothing open, then the
 # targets that the sign-off command does not measure and the hand-off set
@@ -219,3 +220,6 @@ signoff: power-sources signoff-run signoff-own
 release: power-sources kit-views
 	signoff run $(SIGNOFF_CONFIG) --release -j 8 --out $(SIGNOFF_OUT)
 	$(MAKE) signoff-own handoff
+	$(MAKE) eco-finish eco-frozen
+	signoff run $(ECO_SIGNOFF_CONFIG) --release -j 8 --out $(ECO_SIGNOFF_OUT)
+	$(MAKE) eco-own eco-handoff
