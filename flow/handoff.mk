@@ -224,3 +224,35 @@ handoff-check-cases: $(HANDOFF_DIR)/acanthus_tlp.sha256
 	    $(HANDOFF_BLACK_BOXES) > $(HANDOFF_CASES)/gds.log
 	grep -q "FAIL gds: thermal_process_monitor holds shapes or cells" $(HANDOFF_CASES)/gds.log
 	@echo "handoff-check-cases: every hand-off check failed on its broken view"
+
+# =============================================================================
+# Releases compared
+# =============================================================================
+
+# Two hand-off sets compared at the block boundary. The abstracts and the
+# netlists' ports must be equal, and the timing models and stand-alone SDCs
+# are listed where they differ.
+COMPARE_OLD ?= build/handoff
+COMPARE_NEW ?= build/handoff-1.1
+COMPARE_OUT ?= build/handoff-compare
+
+.PHONY: handoff-compare handoff-compare-case
+handoff-compare:
+	@mkdir -p $(COMPARE_OUT)
+	cd $(COMPARE_OLD) && sha256sum --check --quiet acanthus_tlp.sha256
+	cd $(COMPARE_NEW) && sha256sum --check --quiet acanthus_tlp.sha256
+	python3 scripts/handoff_compare_releases.py $(COMPARE_OLD) $(COMPARE_NEW) | tee $(COMPARE_OUT)/compare.rpt
+
+# The later set with dl_data[0] drawn on the east edge of its abstract. The
+# other views are linked, not copied, because the GDS and SPEFs are large.
+handoff-compare-case:
+	rm -rf $(COMPARE_OUT)/case
+	mkdir -p $(COMPARE_OUT)/case/moved_pin
+	for file in $(COMPARE_NEW)/*; do ln -s $$(realpath $$file) $(COMPARE_OUT)/case/moved_pin/; done
+	rm $(COMPARE_OUT)/case/moved_pin/acanthus_tlp.lef
+	python3 tests/cases/break_handoff_abstract.py $(COMPARE_NEW)/acanthus_tlp.lef \
+	    $(COMPARE_OUT)/case/moved_pin/acanthus_tlp.lef
+	! python3 scripts/handoff_compare_releases.py $(COMPARE_OLD) $(COMPARE_OUT)/case/moved_pin \
+	    > $(COMPARE_OUT)/case/compare.log
+	grep -q "FAIL abstract_pins: 1 pins differ, first dl_data\[0\] M4 " $(COMPARE_OUT)/case/compare.log
+	@echo "handoff-compare-case: the comparison failed on the moved pin"
