@@ -110,3 +110,62 @@ column names the run or check that shows the fix.
    T5    The routed picture hides the macros     minor     Picture with wiring hidden and density        README
          and the keep-out                                  shaded
    ====  ======================================  ========  ============================================  ==========================
+
+The change of release 1.1 (specification section 12) and its method on the
+1.0 layout were read by a reviewer who had no part in either, before the
+testbench and the layout change were written. The findings below were taken
+into the specification, the testbench or the change stage, apart from the
+parts that the last column marks as not taken.
+
+.. table:: Findings on release 1.1
+
+   ====  ======================================  ========  ============================================  ==========================
+   ID    Failing case                            Severity  Fix                                           Covered by
+   ====  ======================================  ========  ============================================  ==========================
+   D1    The rules of a DMWr at bit 1 leave out  serious   The specification lists malformed 1 to 5 and  dmwr (every rule at both
+         unsupported 2 and name OHC rules among            unsupported 2 to 4, and says that malformed   values, TS codes)
+         malformed 1 to 5                                  6 does not apply
+   D2    At bit 0 the order of malformed 1, 4    minor     Both documents name malformed 1, 4 and 5      dmwr (precedence cases)
+         and 5 before unsupported 1 is unclear             ahead of unsupported 1
+   D3    No chain holds 730 flops: every chain   serious   The method counts 729 flops in each chain     ``make eco-own`` (scan
+         holds 729, and chain 15 ends in the               and keeps chain 15 out                        shift, 16 chains of 729
+         monitor domain                                                                                  and 730)
+   D4    Only the new-value side of a write has  minor     The interface gives the new-value bound and   dmwr (writes in flight);
+         a pin event                                       the old value for a header on the east pins   the cycle-exact bound is
+                                                           before the data word; in between either       not taken
+                                                           whole outcome is allowed
+   D5    Back-to-back replies never raise        serious   Bound taken from the first edge at which      dmwr (writes in flight)
+         ``cfg_rsp_valid``                                 ``cfg_rsp_valid`` is high with the status
+                                                           word
+   D6    The last header DW is not defined for   minor     Defined as the base header and OHC-A to       dmwr (extras, split
+         prefixes and OHC words                            OHC-C, which extraction reads                 headers)
+   D7    Bursts, several writes, an unchanged    minor     A row of its own in Requests that meet        dmwr (writes in a row,
+         bit, core reset and reads of the bit                                                            burst, core reset)
+         have no stated outcome
+   D8    Writes of ones to ``CONTROL`` that 1.0  minor     The interface warns of it; the 1.1 testbench  config, dmwr
+         ignored now enable DMWr                           expects the bit to be written
+   D9    The method leaves out routing steps,    minor     The method lists every step of the stage,     sign-off runs 9 and 10
+         fill, supplies, GDS and repeatability             which reads committed files at a pinned
+                                                           thread count
+   D10   No frozen table or targets for the      serious   The frozen table with a generated list of     sign-off run 9 (frozen,
+         change                                            removed and added cells, and goals on cells   goals); the logic
+                                                           added, moved, resized and nets rerouted       comparison is not kept
+   D11   Changed points by simulation may miss   serious   Macro inputs and clock-gate enables are       ``make eco-checks``,
+         some, and the expected set is not                 compare points, every point that the new      ``make eco-own``
+         enforced                                          register reaches counts as changed, the set   (equivalence)
+                                                           must equal the listed one, and the final
+                                                           netlist is proved
+   D12   Reused nets found by simulation need    minor     The final netlist is proved, only exit 0      ``make eco-own``
+         the final proof, and a distant copy               passes, and each reused net is the one of     (equivalence), run 18
+         adds wire                                         its value nearest to the reading cell
+   D13   Gating the memory decode deep in the    serious   The change substitutes the Type that the      sign-off run 9 (slack),
+         cone adds 100 to 170 um of wire to                class decode reads, in front of the 1.0       run 18 (path classes)
+         paths with 93 to 108 ps of slack                  cone
+   D14   Scan hold of the new hops, polarity,    minor     A scan flop on ``scan_en`` in chain 7 beside  ``make eco-own`` (scan
+         the chain list and the clock leaf                 the configuration registers, the change's     shift), sign-off run 9
+                                                           own chain list, and a leaf of the             (shift hold)
+                                                           configuration registers
+   D15   The boundary views may move with the    minor     The 1.1 hand-off set is compared with 1.0's   hand-off record 2
+         reference register and rerouted
+         neighbours
+   ====  ======================================  ========  ============================================  ==========================

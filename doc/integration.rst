@@ -189,3 +189,42 @@ shifted at 100 MHz with ``scan_en`` and ``test_mode`` at 1. The 41 monitor
 domain flops end chain 15 behind a lockup latch. The four reset
 synchronizer flops are not on a chain. In functional mode each ``scan_out``
 is gated by ``scan_en`` and held at 0.
+
+9. Release 1.1
+==============
+
+Release 1.1 adds ``CONTROL`` bit 1 (DMWr enable, reset 0) and reads
+``ID`` 0x41430101, as the interface specification gives. With the bit at 0
+the block tags every TLP as release 1.0 does. Note that 1.0 ignored writes to
+bit 1, so software that writes ``CONTROL`` with ones it did not mean now
+enables DMWr.
+
+The layout is release 1.0's with a change on all layers, because 1.0 has no
+spare cells: 96 cells are added to the base layers (one scan flop and 95
+gates) and 20 gates are removed, and 309 nets are routed again on M2 to M7.
+No cell of 1.0 is moved or resized, and the die, the pins, their order, the
+supply straps and the clock tree are those of 1.0, apart from the new flop
+on a leaf of the tree (run 18, sign-off run 9). The views of the two
+releases differ as the table below gives (hand-off record 2).
+
+.. table:: Views of release 1.1 against release 1.0
+
+   ==============================  ================================================================
+   View                            Release 1.1
+   ==============================  ================================================================
+   acanthus_tlp.lef                equal: size, 1,959 pins with their shapes, obstructions
+   acanthus_tlp.v, .pg.v           new netlist, equal ports
+   acanthus_tlp.gds                new: base layers and M1 to M7 change where the change lies
+   acanthus_tlp_{ss,tt,ff}.lib     new: the minimum period of ``clk`` at the slow corner is 26.4 ps
+                                   longer (the change lies on the worst register path), the
+                                   clock-to-output of ``cfg_rsp_data[1]`` and ``[0]`` 9.1 and
+                                   7.1 ps later, every other arc within 3.3 ps
+   acanthus_tlp_{ss,tt,ff}.spef    new
+   stand-alone SDCs                every port delay within 2.1 ps of 1.0, from a new reference
+                                   register
+   monitor views                   equal
+   ==============================  ================================================================
+
+Scan then holds 730 flops in chain 7 and 729 in the other chains.
+``make eco-handoff`` writes the 1.1 set to ``build/handoff-1.1`` beside the
+1.0 set.

@@ -293,7 +293,8 @@ resource.
    (release 1.1)                               order, so the last one written holds. A write
                                                that leaves the bit as it was changes
                                                nothing. A burst that writes ``CONTROL``
-                                               writes the bit even if its status is 2 or 3.
+                                               writes the bit even if its status is 3 (a
+                                               read-only register in the burst).
                                                A core reset clears the bit. A read that
                                                returns the bit gives its value when the
                                                read was made, not that under which earlier
