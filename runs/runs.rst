@@ -78,14 +78,31 @@ and macros.
                                                                                         checkout of 8117489
    S8   release, clean     +26.4     0.0        +6.7      0         0      14,645       release 1.0: SIGNOFF PASS
                                                                                         under --release, nothing open
+   18a  change, routed     -51.6     -686.7     +3.1      0         0      14,738       release 1.1 as copied cones:
+                                                                                        262 cells, too deep
+   18b  change, routed     +5.8      0.0        +0.5      1         0      14,650       class type substitution; the
+                                                                                        reset root loaded, port arcs
+                                                                                        of 1.0 lost up to 45 ps
+   18   change and GDS     +7.6      0.0        +0.5      1         0      14,650       each reused net the nearest of
+                                                                                        its value: release 1.1
+   S9   sign-off, run 18   +13.3     0.0        +6.7      0         0      14,650       SIGNOFF PASS of release 1.1,
+                                                                                        figures recorded
+   S10  sign-off, clean    S10_SETUP  0.0       S10_HOLD  0         0      14,650       both releases SIGNOFF PASS
+                                                                                        from a clean checkout of
+                                                                                        RELEASE_COMMIT
    ===  =================  ========  =========  ========  ========  =====  ===========  ===============================
 
-Rows S1 to S8 are whole sign-off runs, whose timing is the sign-off
+Rows S1 to S10 are whole sign-off runs, whose timing is the sign-off
 command's own, with extracted parasitics and propagated clocks, and whose DRC
 column counts the router's violations in the routed layout. Their records
-are ``signoff01.rst`` to ``signoff05.rst`` and ``release01.rst``. Rows 11 to
-17 and S4 to S6 were made in scratch copies of the working tree, S7 and S8
-from clean checkouts of the commits that their records name.
+are ``signoff01.rst`` to ``signoff06.rst`` and ``release01.rst``. Rows 11 to
+17 and S4 to S6 were made in scratch copies of the working tree, S7, S8 and
+S10 from clean checkouts of the commits that their records name. Rows 18a
+to 18 change the routed layout of run 17 (release 1.1, record ``run18.rst``).
+Their timing is that of the change stage after its repair, their overflow
+counts the edges of the incremental global route that ended over their
+adjusted capacity (with free tracks), and their area that of run 17 with the
+change.
 
 2. Lane count
 =============
