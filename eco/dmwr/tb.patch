@@ -1,6 +1,34 @@
 --- a/tb/acanthus_tlp_tb.sv
 +++ b/tb/acanthus_tlp_tb.sv
-@@ -246,6 +246,16 @@
+@@ -128,11 +128,25 @@
+     forever #(period_ns / 2.0) clk = ~clk;
+   end
+ 
+-  // 100 MHz with a phase that never meets a clk edge
++  // 100 MHz with a phase that never meets a clk edge. While the clock is
++  // held it stays low and gives one rising edge for each step granted.
++  bit monitor_clock_held = 0;
++  int monitor_clock_steps = 0;
++
+   initial begin
+     mon_clk = 1'b0;
+     #3.37;
+-    forever #5.0 mon_clk = ~mon_clk;
++    forever begin
++      #5.0;
++      if (mon_clk) begin
++        mon_clk = 1'b0;
++      end else if (!monitor_clock_held) begin
++        mon_clk = 1'b1;
++      end else if (monitor_clock_steps > 0) begin
++        monitor_clock_steps--;
++        mon_clk = 1'b1;
++      end
++    end
+   end
+ 
+   // ---------------------------------------------------------------------------
+@@ -246,6 +260,16 @@
    int           link_errors_cleared = 0;
    int           host_errors_cleared = 0;
  
@@ -17,7 +45,7 @@
    // ---------------------------------------------------------------------------
    // Failure
    // ---------------------------------------------------------------------------
-@@ -267,7 +277,7 @@
+@@ -267,7 +291,7 @@
    // ---------------------------------------------------------------------------
    function automatic logic [31:0] register_mask(int address);
      case (address)
@@ -26,7 +54,7 @@
        2:       return 32'h0000_0007;
        3:       return 32'h000F_FFC0;
        4:       return 32'hFFFF_FFFF;
-@@ -304,11 +314,13 @@
+@@ -304,11 +328,13 @@
      model.pasid_enable    = {register_mirror[5], register_mirror[4]};
      model.stream_base     = register_mirror[6][7:0];
      model.stream_enable   = register_mirror[7];
@@ -40,7 +68,7 @@
    endfunction
  
    function automatic void apply_write(config_packet packet);
-@@ -564,6 +576,38 @@
+@@ -564,6 +590,38 @@
    // ---------------------------------------------------------------------------
    // Header output
    // ---------------------------------------------------------------------------
@@ -79,7 +107,7 @@
    task automatic sample_headers();
      int           count;
      logic [191:0] got;
-@@ -592,6 +636,8 @@
+@@ -592,6 +650,8 @@
  
      for (int lane = 0; lane < count; lane++) begin
        got = host_hdr_data[192*lane +: 192];
@@ -88,7 +116,7 @@
        if (got !== model.headers[lane].bits)
          fail($sformatf("header %0d on lane %0d\n  expected %s\n  got      %s",
                         model.headers[lane].serial, lane, header_text(model.headers[lane].bits), header_text(got)));
-@@ -833,6 +879,13 @@
+@@ -833,6 +893,13 @@
        $display("[%0d] command word %08h", cycle, cfg_cmd_data);
      if (trace && cfg_rsp_valid && cfg_rsp_ready)
        $display("[%0d] reply word %08h", cycle, cfg_rsp_data);
@@ -102,7 +130,7 @@
      if (cfg_rsp_valid && cfg_rsp_ready) begin
        if (pending_packets.size() == 0)
          fail($sformatf("reply word %08h with no command outstanding", cfg_rsp_data));
-@@ -942,6 +995,8 @@
+@@ -942,6 +1009,8 @@
      foreach (pending_packets[i])
        pending_packets[i].aborted = 1;
      pending_packets.delete();
@@ -111,7 +139,7 @@
    endfunction
  
    // ---------------------------------------------------------------------------
-@@ -1034,6 +1089,7 @@
+@@ -1034,6 +1103,7 @@
    function automatic config_packet post(logic [3:0] opcode, int count, logic [7:0] address, logic [31:0] data[$]);
      config_packet packet;
      logic [15:0]  filler;
@@ -119,7 +147,7 @@
      if (count < 0 || count > 15)
        fail($sformatf("bench error: burst of %0d words", count + 1));
      packet = new(next_packet_id, opcode, count, address);
-@@ -1053,6 +1109,22 @@
+@@ -1053,6 +1123,22 @@
        command_last.push_back(1);
      end
      pending_packets.push_back(packet);
@@ -142,7 +170,82 @@
      return packet;
    endfunction
  
-@@ -2544,6 +2616,7 @@
+@@ -1691,6 +1777,28 @@
+     end
+     wait_link_idle();
+ 
++    // payload that ends one DW before the end of a short beat, then a NOP or a prefix
++    for (int count = 4; count <= 15; count++) begin
++      for (int closing = 0; closing < 2; closing++) begin
++        send(plain(builder.memory_request(1, 0, count + 12)));
++        spec = three_dw();
++        if (closing == 0) begin
++          send_nops(1);
++          send(spec);
++        end else begin
++          builder.stream.push_back(builder.prefix_word());
++          builder.append(spec);
++          builder.intents[builder.intents.size() - 1].spec.prefixes = 1;
++        end
++        plan.push_back(16);
++        plan.push_back(count);
++        plan.push_back(3);
++        for (int k = 0; k < 16; k++)
++          plan.push_back(0);
++      end
++    end
++    wait_link_idle();
++
+     // every OHC code on 3-DW and 4-DW bases
+     source_mode = SOURCE_FULL;
+     for (int code = 0; code < 32; code++) begin
+@@ -2434,6 +2542,45 @@
+           fail($sformatf("MONITOR_CODE %08h after a core reset, trim never ran with the monitor enabled", value));
+       end
+     end
++
++    // core reset while the monitor clock is held with the trim acknowledge high
++    set_monitor(8'h4B, 1);
++    wait_monitor_applied("before held monitor clock");
++    monitor_clock_held = 1;
++    wait_cycles(20);
++    set_monitor(8'hB4, 1);
++    waited = 0;
++    forever begin
++      monitor_clock_steps = 1;
++      wait_cycles(30);
++      read_register(ADDR_MONITOR_STATUS, value);
++      if (value[0])
++        break;
++      waited++;
++      if (waited > 12)
++        fail($sformatf("trim never acknowledged with the monitor clock stepped (MONITOR_STATUS %08h)", value));
++    end
++
++    // The acknowledge stays high until the monitor clock runs again, so the
++    // reset values must wait for it, long after the 64-cycle hold-off.
++    core_reset(0.41, 2.7);
++    await_core_ready();
++    wait_cycles(200);
++    read_register(ADDR_MONITOR_STATUS, value);
++    if (value[1:0] !== 2'b10)
++      fail($sformatf("MONITOR_STATUS %08h with the monitor clock held since before the core reset, expected pending and not applied", value));
++    monitor_clock_held = 0;
++    wait_monitor_applied("after held monitor clock");
++    wait_cycles(80);
++    read_register(ADDR_MONITOR_STATUS, earlier);
++    wait_cycles(150);
++    read_register(ADDR_MONITOR_STATUS, value);
++    if (value[15:8] !== earlier[15:8])
++      fail($sformatf("monitor still sends codes after a core reset under a held monitor clock (%08h, %08h)", earlier, value));
++    set_monitor(8'h6D, 1);
++    wait_monitor_applied("after held monitor clock, new trim");
++    wait_codes(2, "after held monitor clock, new trim");
++    check_code(8'h6D, "after held monitor clock, new trim");
+     check_counters("core reset");
+   endtask
+ 
+@@ -2544,6 +2691,7 @@
      if (content_rng.chance(20))
        streams = 32'h0;
      program_rules(size, base, pasids, stream_base, streams);
@@ -150,7 +253,7 @@
    endtask
  
    task automatic run_random();
-@@ -2625,6 +2698,424 @@
+@@ -2625,6 +2773,424 @@
      check_code(trim, "random");
    endtask
  
@@ -575,7 +678,7 @@
  
    initial begin
      int seed;
-@@ -2652,6 +3143,7 @@
+@@ -2652,6 +3218,7 @@
        "core_reset":    run_core_reset();
        "monitor_reset": run_monitor_reset();
        "random":        run_random();
