@@ -149,7 +149,35 @@ of five starts, and no later beat starts more than four TLPs, so the input
 must not stall at any point of this sequence. A block that gives every beat
 of five starts a second cycle still delivers every header but stalls here.
 
-6. What is not checked
+6. Testbench of release 1.1
+===========================
+
+The testbench of release 1.1 is that of 1.0 with a patch (``eco/dmwr``),
+which the build applies to a copy. Its ``dmwr`` run sends DMWrs with
+``CONTROL`` bit 1 at 0 and at 1 against every type rule on 3-DW and 4-DW
+bases, beside MWrs and MRds in one beat in every lane, with prefixes, OHC-A
+and OHC-C and split headers, and writes the bit while DMWrs are in flight.
+Each in-flight DMWr must carry one whole tag. A DMWr accepted at or after the
+first edge at which ``cfg_rsp_valid`` is high with the write's status word
+must carry the new tag, and one on the east pins before the write's data word
+was accepted the old one. After a single change no later DMWr may return to
+the old tag. The counters follow the tags that the headers carry. The random
+runs write the bit with each new set of rules and send a quarter of their
+MWrs as DMWrs.
+
+Two checks of the patch catch mutants of 1.0 logic that one draw of the
+mutant check left alive. The framing run ends a payload one DW before the
+end of a short beat, closed by a NOP or a prefix, which needs the carry's
+bit 13. The core reset run holds ``mon_clk`` low, with single edges, around
+one core reset so that the trim acknowledge is still high when the core's
+64-cycle hold-off ends, and checks that the core waits for it to fall. That
+clock is slower than the 100 MHz of the specification, and is used only to
+hold the handshake in that state. One mutant of the same draw cannot be
+caught at the pins: it inverts an entry of the reach table that no start
+chain from DW 8 can use, and changes only the fields of lanes that are not
+valid, which the extraction does not load.
+
+7. What is not checked
 ======================
 
 The checks leave the following to sign-off or to no one.
@@ -168,7 +196,7 @@ The checks leave the following to sign-off or to no one.
 * Netlists between legal placement and the final layout (after the clock tree
   and before routing). The final netlist is checked by ``make signoff-own``.
 
-7. Run times
+8. Run times
 ============
 
 The times below were taken with 4 threads on the 15-core build machine, with
