@@ -159,5 +159,7 @@ those of sign-off runs 7 and 9.
   was not proved separately. It follows from the proof against the patched
   RTL and the testbench runs of release 1.0, which pass on release 1.1 apart
   from the ID and ``CONTROL`` expectations that the release changes.
-* Two runs of the stage were not compared byte for byte. The stage runs at a
-  pinned thread count and its inputs are stamped by content.
+* The stage was run twice from the same inputs only as run 18 and in sign-off
+  run 10, whose final DEFs are equal (MD5 27d67c6de8a639cb89cde90daf107b18).
+  Their GDS files were not compared, because the GDS merge writes the date
+  into its records.

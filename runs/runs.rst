@@ -87,9 +87,9 @@ and macros.
                                                                                         its value: release 1.1
    S9   sign-off, run 18   +13.3     0.0        +6.7      0         0      14,650       SIGNOFF PASS of release 1.1,
                                                                                         figures recorded
-   S10  sign-off, clean    S10_SETUP  0.0       S10_HOLD  0         0      14,650       both releases SIGNOFF PASS
+   S10  sign-off, clean    +13.3     0.0        +6.7      0         0      14,650       both releases SIGNOFF PASS
                                                                                         from a clean checkout of
-                                                                                        RELEASE_COMMIT
+                                                                                        9f3fa9e
    ===  =================  ========  =========  ========  ========  =====  ===========  ===============================
 
 Rows S1 to S10 are whole sign-off runs, whose timing is the sign-off
