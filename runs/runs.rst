@@ -90,9 +90,11 @@ and macros.
    S10  sign-off, clean    +13.3     0.0        +6.7      0         0      14,650       both releases SIGNOFF PASS
                                                                                         from a clean checkout of
                                                                                         9f3fa9e
+   S11  release, run 18    +13.3     0.0        +6.7      0         0      14,650       release 1.1: SIGNOFF PASS
+                                                                                        under --release, nothing open
    ===  =================  ========  =========  ========  ========  =====  ===========  ===============================
 
-Rows S1 to S10 are whole sign-off runs, whose timing is the sign-off
+Rows S1 to S11 are whole sign-off runs, whose timing is the sign-off
 command's own, with extracted parasitics and propagated clocks, and whose DRC
 column counts the router's violations in the routed layout. Their records
 are ``signoff01.rst`` to ``signoff06.rst`` and ``release01.rst``. Rows 11 to

@@ -1,10 +1,10 @@
 .. ---------------------------------------------------------------------------
-.. signoff06.rst  Sign-off runs 9 and 10, release 1.1
+.. signoff06.rst  Sign-off runs 9 to 11, release 1.1
 .. ---------------------------------------------------------------------------
 
-======================================
-Sign-off runs 9 and 10: release 1.1
-======================================
+=====================================
+Sign-off runs 9 to 11: release 1.1
+=====================================
 
 1. Result
 =========
@@ -103,9 +103,10 @@ in the own checks.
 4. Not checked
 ==============
 
-* The sign-off was not run under the release bars (``--release``) for 1.1.
-  Nothing is open, so those bars would add only the release checks of the
-  command.
+* ``make release`` was not run as a whole for 1.1. Sign-off run 11 judged
+  the same layout under the release bars (``--release``) in the working tree
+  at commit a08a754, whose build matches run 10 (the same final DEF), and
+  ended in SIGNOFF PASS with nothing open (30 passed, record 18 of 18).
 * Another draw of the mutant check left one mutant alive in 1.0 logic, which
   cannot change any output that the block defines (the verification document,
   Testbench of release 1.1).
