@@ -204,7 +204,7 @@ spare cells: 96 cells are added to the base layers (one scan flop and 95
 gates) and 20 gates are removed, and 309 nets are routed again on M2 to M7.
 No cell of 1.0 is moved or resized, and the die, the pins, their order, the
 supply straps and the clock tree are those of 1.0, apart from the new flop
-on a leaf of the tree (run 18, sign-off run 9). The views of the two
+on a leaf of the tree (run 18, sign-off runs 9 to 11). The views of the two
 releases differ as the table below gives (hand-off record 2).
 
 .. table:: Views of release 1.1 against release 1.0
