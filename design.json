@@ -22,16 +22,36 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 1.0, "target_ns": 1.0},
-    {"port": "mon_clk", "period_ns": 10.0, "target_ns": 10.0}
+    {
+      "port": "clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "mon_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "mon_rst_n", "active": "low", "sync": false}
+    {
+      "port": "mon_rst_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "acanthus_tlp_tb",
-    "files": ["tb/tlp_model.sv", "tb/tlp_stimulus.sv", "tb/acanthus_tlp_tb.sv"],
+    "files": [
+      "tb/tlp_model.sv",
+      "tb/tlp_stimulus.sv",
+      "tb/acanthus_tlp_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
@@ -45,15 +65,31 @@
       "+test=config",
       "+test=core_reset",
       "+test=monitor_reset",
+      "+test=dmwr",
       "+test=random +seed=1",
       "+test=random +seed=2"
     ]
   },
   "spec": "doc/plan.rst",
   "model": "tb/tlp_model.sv",
-  "macros": ["fakeregfile_64x64", "fakeregfile_128x64", "thermal_process_monitor"],
+  "macros": [
+    "fakeregfile_64x64",
+    "fakeregfile_128x64",
+    "thermal_process_monitor"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/settings.tcl", "sdc": ["constraints/acanthus_tlp_func.sdc"]},
-  "goal": {"figure": "bench_accepted_bytes_per_ns", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/settings.tcl",
+    "sdc": [
+      "constraints/acanthus_tlp_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_accepted_bytes_per_ns",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

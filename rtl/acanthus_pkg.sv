@@ -98,7 +98,7 @@ package acanthus_pkg;
   localparam logic [7:0] REG_MONITOR_STATUS    = 8'h10;
   localparam logic [7:0] REG_LAST              = 8'h10;
 
-  localparam logic [31:0] ID_VALUE      = 32'h4143_0100;
+  localparam logic [31:0] ID_VALUE      = 32'h4143_0101;
   localparam logic [31:0] CONTROL_RESET = 32'h0000_0001;
 
   localparam logic [15:0] COUNTER_MAX = 16'hFFFF;

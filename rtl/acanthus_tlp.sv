@@ -66,6 +66,7 @@ module acanthus_tlp
   // Configuration
   // ---------------------------------------------------------------------------
   logic        rx_enable;
+  logic        dmwr_enable;
   logic [2:0]  max_payload;
   logic [19:0] pasid_base;
   logic [63:0] pasid_enable;
@@ -103,6 +104,7 @@ module acanthus_tlp
     .cfg_rsp_ready        (cfg_rsp_ready),
     .cfg_rsp_data         (cfg_rsp_data),
     .rx_enable            (rx_enable),
+    .dmwr_enable          (dmwr_enable),
     .max_payload          (max_payload),
     .pasid_base           (pasid_base),
     .pasid_enable         (pasid_enable),
@@ -299,6 +301,7 @@ module acanthus_tlp
     );
 
     header_decode u_decode (
+      .dmwr_enable         (dmwr_enable),
       .ext_valid           (ext_valid),
       .ext_index           (ext_index),
       .ext_dw0             (ext_dw0),

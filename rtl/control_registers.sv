@@ -18,6 +18,7 @@ module control_registers
   output logic [31:0]      cfg_rsp_data,
 
   output logic             rx_enable,
+  output logic             dmwr_enable,
   output logic [2:0]       max_payload,
   output logic [19:0]      pasid_base,
   output logic [63:0]      pasid_enable,
@@ -298,6 +299,7 @@ module control_registers
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       rx_enable         <= CONTROL_RESET[0];
+      dmwr_enable       <= CONTROL_RESET[1];
       max_payload       <= '0;
       pasid_base_field  <= '0;
       pasid_enable      <= '0;
@@ -310,7 +312,10 @@ module control_registers
       monitor_update <= register_write && (pointer[7:0] == REG_MONITOR_CONTROL);
       if (register_write) begin
         case (pointer[7:0])
-          REG_CONTROL:           rx_enable          <= write_value[0];
+          REG_CONTROL: begin
+            rx_enable   <= write_value[0];
+            dmwr_enable <= write_value[1];
+          end
           REG_MAX_PAYLOAD:       max_payload        <= write_value[2:0];
           REG_PASID_BASE:        pasid_base_field   <= write_value[19:6];
           REG_PASID_ENABLE_LOW:  pasid_enable[31:0]  <= write_value;
@@ -399,7 +404,7 @@ module control_registers
     if (!pointer[8]) begin
       case (pointer[7:0])
         REG_ID:                read_value = ID_VALUE;
-        REG_CONTROL:           read_value = {31'h0, rx_enable};
+        REG_CONTROL:           read_value = {30'h0, dmwr_enable, rx_enable};
         REG_MAX_PAYLOAD:       read_value = {29'h0, max_payload};
         REG_PASID_BASE:        read_value = {12'h000, pasid_base_field, 6'h00};
         REG_PASID_ENABLE_LOW:  read_value = pasid_enable[31:0];

@@ -5,6 +5,7 @@
 module header_decode
   import acanthus_pkg::*;
 (
+  input  logic                         dmwr_enable,
   input  logic                         ext_valid,
   input  logic [8:0]                   ext_index,
   input  logic [31:0]                  ext_dw0,
@@ -50,6 +51,16 @@ module header_decode
   // ---------------------------------------------------------------------------
   // Type classes
   // ---------------------------------------------------------------------------
+  // The internal header keeps the received Type, and only the class decode
+  // reads a DMWr as the memory write of its base.
+  logic [7:0] class_type;
+
+  dmwr_class_type u_class_type (
+    .tlp_type    (tlp_type),
+    .dmwr_enable (dmwr_enable),
+    .class_type  (class_type)
+  );
+
   logic is_nop;
   logic is_prefix;
   logic is_completion;
@@ -64,7 +75,7 @@ module header_decode
     decode_io_config  = 1'b0;
     decode_fetch_swap = 1'b0;
     decode_cas        = 1'b0;
-    casez (tlp_type)
+    casez (class_type)
       8'h00:                         is_nop            = 1'b1;
       8'h03, 8'h20, 8'h40, 8'h60:    decode_memory     = 1'b1;
       8'h02, 8'h42:                  decode_io_config  = 1'b1;
@@ -121,5 +132,21 @@ module header_decode
 
   assign decode_valid = ext_valid;
   assign decode_index = ext_index;
+
+endmodule
+
+// -----------------------------------------------------------------------------
+// Type that the class decode reads
+// -----------------------------------------------------------------------------
+
+module dmwr_class_type (
+  input  logic [7:0] tlp_type,
+  input  logic       dmwr_enable,
+  output logic [7:0] class_type
+);
+
+  // DMWr (0x5B, 0x7B) reads as MWr32 (0x40) or MWr64 (0x60) while enabled
+  assign class_type = (dmwr_enable && (tlp_type == 8'h5B || tlp_type == 8'h7B))
+                    ? {tlp_type[7:5], 5'b0_0000} : tlp_type;
 
 endmodule

@@ -158,6 +158,7 @@ package tlp_stimulus;
     logic [63:0] pasid_enable;
     logic [7:0]  stream_base;
     logic [31:0] stream_enable;
+    bit          dmwr_enable;
 
     longint      payload_count;
     logic [31:0] stream[$];
@@ -174,6 +175,7 @@ package tlp_stimulus;
       pasid_enable  = '0;
       stream_base   = '0;
       stream_enable = '0;
+      dmwr_enable   = 0;
       payload_count = 0;
       stream.delete();
       intents.delete();
@@ -309,6 +311,13 @@ package tlp_stimulus;
         s.ohc[0] = 1'b1;
         s.ohc_a  = request_ohc_a(length);
       end
+      return s;
+    endfunction
+
+    function tlp_spec_t deferred_write(bit four_dw, int length);
+      tlp_spec_t s;
+      s      = memory_request(1, four_dw, length);
+      s.kind = four_dw ? 8'h7B : 8'h5B;
       return s;
     endfunction
 
@@ -462,6 +471,8 @@ package tlp_stimulus;
           four   = rng.chance(50);
           length = rng.range(1, 64 < max_length() ? 64 : max_length());
           s      = memory_request(1, four, length);
+          if (rng.chance(25))
+            s.kind = four ? 8'h7B : 8'h5B;
         end
         s = decorate(s, 15);
         return s;
@@ -586,7 +597,7 @@ package tlp_stimulus;
         default: begin
           do
             kind = 8'(rng.below(256));
-          while (type_class(kind) != CLASS_RESERVED);
+          while (type_class(kind, dmwr_enable) != CLASS_RESERVED);
           s = blank(kind);
           s.length_field = 10'(rng.range(1, 8));
           s.expect_status = STATUS_UNSUPPORTED;
