@@ -167,20 +167,8 @@ the reply register.
 4. Registers
 ============
 
-The registers are 32 bits wide. Unused bits read 0 and ignore writes.
-
-This table is that of release 1.1. Release 1.0 differs in two places: ``ID``
-reads 0x41430100, and ``CONTROL`` bit 1 is unused (reads 0, ignores writes),
-so a DMWr is always a reserved type there. ``ID`` bits 31:16 hold "AC" in
-ASCII, bits 15:8 the major and bits 7:0 the minor version.
-
-``CONTROL`` bit 1 selects how Deferrable Memory Writes (Type 0x5B and 0x7B)
-are judged: at 0 (reset) as a reserved type, tagged as in release 1.0
-(unsupported with reason 1 unless malformed reason 1, 4 or 5 applies); at 1
-as the MWr of the same base, under every rule of an MWr (the specification's
-Type rules). A host that never sets the bit sees release 1.0's tags. Because
-release 1.0 ignored writes to bit 1, a host that writes ``CONTROL`` with bit
-1 set, without a read-modify-write, enables DMWr in release 1.1.
+The registers are 32 bits wide and are listed below. Unused bits read 0 and
+ignore writes.
 
 .. table:: Register map
 
@@ -211,6 +199,18 @@ release 1.0 ignored writes to bit 1, a host that writes ``CONTROL`` with bit
 RC registers are counters that saturate at 0xFFFF and are cleared by a write of
 any value. The malformed and unsupported counters count every tagged TLP, up to
 ``LANES`` in a cycle.
+
+``ID`` bits 31:16 hold "AC" in ASCII, bits 15:8 the major and bits 7:0 the
+minor version. Its value of 0x41430101 is version 1.1.
+
+``CONTROL`` bit 1 selects how Deferrable Memory Writes (Type 0x5B and 0x7B)
+are judged. At 0 (reset) a DMWr is a reserved type, tagged unsupported with
+reason 1 unless malformed reason 1, 4 or 5 applies. At 1 it is judged as the
+MWr of the same base, under every rule of an MWr (the specification's Type
+rules). With the bit at 0 every TLP gets the tag that version 1.0
+(``ID`` 0x41430100) gives it. Version 1.0 has no bit 1 and ignores writes to
+it, so host software that writes ``CONTROL`` with bit 1 set, without a
+read-modify-write, enables DMWr in this version.
 
 A write to ``MONITOR_CONTROL`` starts a transfer of trim and enable to the
 monitor domain. ``MONITOR_STATUS`` bit 1 is set from that write until the
@@ -278,7 +278,7 @@ resource.
    Read of a header store entry while it is    Never issued. An entry is read only after the
    written                                     edge that wrote it
    Write to ``CONTROL`` bit 1 while a DMWr is  Two outcomes are allowed: the DMWr is judged
-   in flight (release 1.1)                     wholly with the old value or wholly with the
+   in flight                                   wholly with the old value or wholly with the
                                                new one, never with a mix. A DMWr whose last
                                                header DW (base header and OHC-A to OHC-C) is
                                                accepted on ``dl_*`` at or after the first
@@ -290,7 +290,7 @@ resource.
                                                counters count the tag that the header
                                                carries.
    Several writes to ``CONTROL`` bit 1         Each applies from its own write, in command
-   (release 1.1)                               order, so the last one written holds. A write
+                                               order, so the last one written holds. A write
                                                that leaves the bit as it was changes
                                                nothing. A burst that writes ``CONTROL``
                                                writes the bit even if its status is 3 (a

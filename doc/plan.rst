@@ -114,7 +114,6 @@ framed by the same rule as defined ones and the TLP is tagged unsupported.
    0x4E, 0x6E    CAS            3, 4  yes   atomic request
    0x5B, 0x7B    DMWr           3, 4  yes   memory request if ``CONTROL``
                                             bit 1 is 1, else reserved
-                                            (release 1.1; reserved in 1.0)
    0x80..0x9F    prefix         1 DW  no    prefix of the next TLP
    all others    reserved       rule  rule  unsupported (reason 1)
    ============  =============  ====  ====  ============================
@@ -244,17 +243,19 @@ where *n* is the stream ID bits 4:0. Requests are the memory, I/O,
 configuration and atomic requests and messages.
 
 A Deferrable Memory Write (DMWr, Type 0x5B with a 3-DW base and 0x7B with a
-4-DW base, both with data) is judged by ``CONTROL`` bit 1 (release 1.1,
-Section 12). With the bit at 0 it is a reserved type, exactly as in release
-1.0: unsupported with reason 1, unless one of the malformed rules that apply
-to every TLP with data fails first (reason 1 for the length against
-``MAX_PAYLOAD``, 4 and 5). With the bit at 1 it is judged as the MWr of the
-same base (MWr32 for 0x5B, MWr64 for 0x7B) with the same fields, so every
-rule that an MWr follows applies: malformed 1 to 5 and unsupported 2 to 4.
-Malformed 6 does not apply, because a memory request needs no OHC-A. Framing
-is the same at both values, because the size rule for reserved types already
-gives a DMWr its base and payload, and the internal header keeps the received
-Type.
+4-DW base, both with data) is judged by ``CONTROL`` bit 1 (Section 5.10).
+With the bit at 0 it is a reserved type. It is then unsupported with reason
+1, unless one of the malformed rules that apply to every TLP with data fails
+first (reason 1 for the length against ``MAX_PAYLOAD``, 4 and 5). With the
+bit at 1 it is judged as the MWr of the same base (MWr32 for 0x5B, MWr64 for
+0x7B) with the same fields, and every rule that an MWr follows applies
+(malformed 1 to 5 and unsupported 2 to 4). Malformed 6 does not apply,
+because a memory request needs no OHC-A. Framing is the same at both values,
+because the size rule for reserved types already gives a DMWr its base and
+payload. The class decode of each lane reads ``class_type``, which a small
+module of its own derives from the Type. It gives the MWr of the same base
+for a DMWr while the bit is 1 and the received Type otherwise. The internal
+header always keeps the received Type.
 
 5. Structure and pipeline
 =========================
@@ -399,6 +400,40 @@ five and six TLPs in consecutive beats.
 The input stalls only on a beat that starts more than ``LANES`` TLPs, and on
 the rare case of Section 5.5. Stalls for space are given in the interface
 specification.
+
+5.10 Configuration registers
+----------------------------
+
+The configuration unit holds the registers of the interface specification.
+The fields below set the function of the block.
+
+.. table:: Register fields that set the function
+
+   ===================  ==========  ==============================================
+   Field                Reset       Use
+   ===================  ==========  ==============================================
+   ``CONTROL`` bit 0    1           receive enable, ``dl_ready`` is low at 0
+   ``CONTROL`` bit 1    0           DMWr enable, read by the class decode of
+                                    every lane in stage 5 (Section 4)
+   ``ID``               0x41430101  version 1.1, read only
+   ===================  ==========  ==============================================
+
+Both ``CONTROL`` bits are written in the cycle in which the configuration
+engine takes the data word of a ``CONTROL`` write from its command queue.
+Bit 1 feeds the class decode without a further register. A TLP whose header
+is in stage 5 in the cycle after that write edge, or later, is judged with
+the new value, and one whose header was in stage 5 at or before it with the
+old one. The rule check reads the bit once for each header, in the one cycle
+of stage 5, so each TLP is judged wholly under one value.
+
+The status word of the write is loaded into the reply register no earlier
+than the cycle after the write edge, and a header reaches stage 5 at least
+four cycles after its last DW is accepted (the base header and OHC-A to
+OHC-C, which extraction reads). A DMWr whose last header DW is accepted at
+or after the first edge at which ``cfg_rsp_valid`` is high with that status
+word is therefore judged with the new value. The outcomes at the pins are
+given in the interface specification (Requests that meet). The malformed and
+unsupported counters count the tag that the header carries.
 
 6. Memories
 ===========
@@ -578,103 +613,43 @@ recorded with it. The changes since the freeze are listed below.
                              the two-bit read pointer against the three
                              entries, for the same warning at line 74. Pointer
                              value 3 now reads zero.
+   Header decode,            ``CONTROL`` bit 1 enables Deferrable Memory
+   configuration registers   Writes, and ``ID`` reads 0x41430101 (Sections 4
+                             and 5.10). This is the added function of release
+                             1.1 (Section 12).
    ========================  ==================================================
 
-The synthesized area of the changed RTL is 8,250.4 um2 with scan flops
-(47,763 cells), which fills 51.6% of the 15,999.8 um2 that the macro pairs and
-the keep-out leave free.
+With the first two changes, the synthesized area of the release 1.0 RTL was
+8,250.4 um2 with scan flops (47,763 cells), which fills 51.6% of the
+15,999.8 um2 that the macro pairs and the keep-out leave free. The same
+synthesis script gave 47,876 cells for the RTL of release 1.1 (run 18).
 
-12. Release 1.1: Deferrable Memory Writes
-=========================================
+12. Release 1.1 as a change of the 1.0 layout
+=============================================
 
-Release 1.1 completes Deferrable Memory Write requests (Section 4) and is made
-as a change of the signed-off release 1.0 layout. Release 1.0 stays buildable
-as it was signed off.
+Release 1.0 (commit 8117489) had no ``CONTROL`` bit 1, tagged every DMWr as
+a reserved type and read ``ID`` 0x41430100. Release 1.1 added Deferrable
+Memory Writes as a change of the signed-off 1.0 layout, without a new
+floorplan, placement or clock tree, so that the views that the chip took
+from 1.0 stayed valid outside the changed logic. Its RTL, reference model and
+testbench changes were kept at the time as patches and applied to a copy of
+the frozen 1.0 files.
 
-12.1 Function
--------------
+The method was a class type substitution. The RTL confined the change to the
+Type that the class decode of each lane reads (``class_type``) and to the
+configuration registers. The change stage started from the routed 1.0
+database, placed one copy of the class type module on the Type register
+outputs of each lane, drove from it only the loads inside the cone of that
+lane's changed points, and took the reply bits from the new synthesis. The
+new register joined scan chain 7 and was clocked from a leaf that already
+clocks configuration registers. Only the nets whose pins changed were routed
+again, and timing was repaired on the new cells alone. The result was 96
+cells added, 20 removed, none moved or resized and 309 nets routed again
+(run 18). Sign-off compared the layout with 1.0 through a frozen table of
+ports, pins, pin order, outline, placement and clock tree, whose only
+exceptions were the generated lists of removed and added cells (sign-off
+runs 9 to 11).
 
-.. table:: Changes of release 1.1
-
-   ======================  ====================================================
-   Item                    Change
-   ======================  ====================================================
-   ``CONTROL`` bit 1       DMWr enable, read and write, reset 0. At 0 every
-                           TLP gets the tag that release 1.0 gives it.
-   Type class              Type 0x5B and 0x7B are memory requests with data
-                           while the bit is 1 (Table of Type codes)
-   ``ID``                  version 1.1, which reads 0x41430101 (bits 15:8 the
-                           major and bits 7:0 the minor version, as in 1.0,
-                           which reads 0x41430100)
-   Framing, extraction     unchanged
-   ======================  ====================================================
-
-The bit is one register in the configuration unit. It is written in the cycle
-in which the configuration engine takes the data word of a ``CONTROL`` write
-from its command queue, the same cycle as bit 0, and it feeds the type class of
-every lane in stage 5 without a further register. A TLP whose header is in
-stage 5 in the cycle after that write edge, or later, is judged with the new
-value, and one whose header was in stage 5 at or before it with the old one.
-The rule check reads the bit once for each header, in the one cycle of stage
-5, so each TLP is judged wholly under one value. The status word of the write
-is loaded into the reply register no earlier than the cycle after the write
-edge, and a header reaches stage 5 at least four cycles after its last DW is
-accepted (the base header and OHC-A to OHC-C, which extraction reads). A DMWr
-whose last header DW is accepted at or after the first edge at which
-``cfg_rsp_valid`` is high with that status word is therefore judged with the
-new value. The outcomes at the pins are given in the interface specification
-(Requests that meet). The malformed and unsupported counters count the tag
-that the header carries.
-
-12.2 Method of the change
--------------------------
-
-The change is made without a new floorplan, placement or clock tree, so that
-the views that the chip took from release 1.0 stay valid outside the changed
-logic. The 1.0 layout has no spare cells, so the change adds cells on the base
-layers and rewires on every routing layer it needs (an all-layer change).
-
-* The RTL, the reference model and the testbench of release 1.1 are patches
-  to the frozen 1.0 files. The build applies them to a copy, so the 1.0 files
-  and scripts, and the 1.0 layout that they rebuild, stay exactly as they are.
-* The RTL confines the change to the type that the class decode of each lane
-  reads (``class_type``, from a small module of its own) and to the
-  configuration registers. Each internal header keeps the received Type.
-* The patched RTL is synthesized by the same script as release 1.0, and the
-  class type module on its own. The registers keep their RTL names, so every
-  register, port and macro pin is a named cut point. The changed points are
-  found by query: each register input, macro input and output port whose
-  values differ between the 1.0 layout's netlist (in functional mode) and the
-  new synthesis over 131,072 random cut-point patterns, and each point that an
-  added register reaches. The set must equal the one listed with the change
-  (the header status, reason and tag registers of the five lanes, two reply
-  bits and the new register), or the stage stops.
-* In each lane, a copy of the class type module is placed on the lane's Type
-  register outputs, and it drives every load of those Type bits that lies
-  inside the cone of the lane's changed points, in the polarity that each load
-  sees. Loads that also reach unchanged points (the header's Type field) keep
-  the received Type, and a load that reaches both stops the stage.
-* The reply bits of the configuration registers take the cone of the new
-  synthesis, copied down to nets whose values the 1.0 netlist already has.
-  Gates of the 1.0 layout that drive nothing afterwards are removed.
-* The edited netlist is simulated against the new synthesis on 32,768 further
-  patterns at every compare point before anything is written, and proved
-  equal to the patched RTL by the equivalence checker at the end.
-* The new register is a scan flop like every other. Each of the 16 chains
-  holds 729 flops (chain 15 also holds the lockup latch in front of its
-  monitor-domain flops), and the new flop joins one of chains 0 to 14 after
-  the flop of those chains that is nearest to it, so the chains hold 729 or
-  730 flops. It is clocked from the nearest leaf net of the clock tree that
-  already clocks configuration registers, and no other cell of the clock tree
-  changes.
-* The stage starts from the routed 1.0 database, removes the fill, makes the
-  edits inside an incremental global route, places the new cells with every
-  other cell locked, and routes again only the nets whose pins changed, after
-  their wires are destroyed. The router may still shift neighbouring wires. It
-  then repairs timing on the new cells alone (every 1.0 cell is kept as it is),
-  routes the nets that the repair touched, restores the fill, connects the
-  supplies and writes the GDS. It reads committed files only and runs at a
-  pinned thread count.
-* The layout is signed off under its own configuration, which compares it
-  with the 1.0 layout: ports, pins, pin order, outline, placement and clock
-  tree kept, apart from the listed cells of the change.
+Releases 1.0 and 1.1 are rebuilt from commit 69f0477. ``make signoff`` there
+rebuilds the 1.0 layout to the GDS, makes release 1.1 on it and signs off
+both.

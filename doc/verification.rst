@@ -14,8 +14,9 @@ proved equal to the RTL in functional mode, every scan chain of the placed
 netlist is shifted in the simulator, and the RTL and the synthesized netlist
 are simulated from an unknown state through both resets. ``make
 signoff-own`` runs the same three checks on the final netlist of the routed
-layout, and ``make eco-own`` on the final netlist of release 1.1 against its
-patched RTL and with its own chain list. Each check has a make target and a
+layout. In release 1.1 they also ran on the final netlist of the change,
+against its RTL and with its own chain list, and passed in sign-off run 10
+(``make eco-own``, kept at commit 69f0477). Each check has a make target and a
 second target that runs it on a broken input and passes only if the check
 fails there. The targets are listed in the table below.
 
@@ -149,33 +150,46 @@ of five starts, and no later beat starts more than four TLPs, so the input
 must not stall at any point of this sequence. A block that gives every beat
 of five starts a second cycle still delivers every header but stalls here.
 
-6. Testbench of release 1.1
-===========================
+6. Deferrable Memory Writes in the testbench
+============================================
 
-The testbench of release 1.1 is that of 1.0 with a patch (``eco/dmwr``),
-which the build applies to a copy. Its ``dmwr`` run sends DMWrs with
-``CONTROL`` bit 1 at 0 and at 1 against every type rule on 3-DW and 4-DW
-bases, beside MWrs and MRds in one beat in every lane, with prefixes, OHC-A
-and OHC-C and split headers, and writes the bit while DMWrs are in flight.
-Each in-flight DMWr must carry one whole tag. A DMWr accepted at or after the
-first edge at which ``cfg_rsp_valid`` is high with the write's status word
-must carry the new tag, and one on the east pins before the write's data word
-was accepted the old one. After a single change no later DMWr may return to
-the old tag. The counters follow the tags that the headers carry. The random
-runs write the bit with each new set of rules and send a quarter of their
-MWrs as DMWrs.
+The testbench is that of release 1.1, and its ``dmwr`` run (``+test=dmwr``)
+is one of the twelve bench runs of the design description. The run sends
+DMWrs with ``CONTROL`` bit 1 at 0 and at 1 against every type rule on 3-DW
+and 4-DW bases, beside MWrs and MRds in one beat in every lane, with
+prefixes, OHC-A and OHC-C and split headers, and writes the bit while DMWrs
+are in flight. Each in-flight DMWr must carry one whole tag. A DMWr accepted
+at or after the first edge at which ``cfg_rsp_valid`` is high with the
+write's status word must carry the new tag, and one on the east pins before
+the write's data word was accepted the old one. After a single change no
+later DMWr may return to the old tag. The counters follow the tags that the
+headers carry. The random runs write the bit with each new set of rules and
+send a quarter of their MWrs as DMWrs.
 
-Two checks of the patch catch mutants of 1.0 logic that one draw of the
-mutant check left alive. The framing run ends a payload one DW before the
-end of a short beat, closed by a NOP or a prefix, which needs the carry's
-bit 13. The core reset run holds ``mon_clk`` low, with single edges, around
-one core reset so that the trim acknowledge is still high when the core's
-64-cycle hold-off ends, and checks that the core waits for it to fall. That
-clock is slower than the 100 MHz of the specification, and is used only to
-hold the handshake in that state. One mutant of the same draw cannot be
-caught at the pins: it inverts an entry of the reach table that no start
-chain from DW 8 can use, and changes only the fields of lanes that are not
-valid, which the extraction does not load.
+Two checks added with release 1.1 catch mutants that one draw of the mutant
+check left alive in logic that the release did not change. The framing run
+ends a payload one DW before the end of a short beat, closed by a NOP or a
+prefix, which needs the carry's bit 13. The core reset run holds ``mon_clk``
+low, with single edges, around one core reset so that the trim acknowledge
+is still high when the core's 64-cycle hold-off ends, and checks that the
+core waits for it to fall. That clock is slower than the 100 MHz of the
+specification, and is used only to hold the handshake in that state. One
+mutant of the same draw cannot be caught at the pins. It inverts an entry of
+the reach table that no start chain from DW 8 can use, and changes only the
+fields of lanes that are not valid, which the extraction does not load.
+
+The results below are those of release 1.1 in sign-off run 10, from the same
+testbench and RTL sources.
+
+.. table:: Bench results of release 1.1, sign-off run 10
+
+   ==========================  ==================
+   Figure                      Result
+   ==========================  ==================
+   Testbench runs, 5 lanes     12 of 12
+   Line and branch coverage    99.9% and 99.2%
+   Mutants caught              30 of 30, 20 of 20
+   ==========================  ==================
 
 7. What is not checked
 ======================
@@ -199,8 +213,8 @@ The checks leave the following to sign-off or to no one.
 8. Run times
 ============
 
-The times below were taken with 4 threads on the 15-core build machine, with
-the flow already up to date.
+The times below were taken on the release 1.0 design with 4 threads on the
+15-core build machine, with the flow already up to date.
 
 .. table:: Run times
 

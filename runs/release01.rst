@@ -9,15 +9,15 @@ Release 1.0: sign-off run 8
 1. Result
 =========
 
-``make release`` ran from a clean checkout of commit 8117489 (tag ``v1.0``)
-with an empty build folder. It built the layout from the RTL through the ECO
-stage and the GDS, wrote the supply feed points again and found them equal to
-the committed ones, and ran the sign-off command with ``--release``, which
-ended in SIGNOFF PASS with every check run and nothing open. The own checks
-and the hand-off set followed (23 files with the checksum list). The run took
-53 minutes, with another run on the machine. The figures equal those of
-sign-off run 7 of the same commit, and the record check held them to
-``runs/signoff.csv``.
+``make release`` ran from a clean checkout of commit 8117489, which is
+release 1.0, with an empty build folder. It built the layout from the RTL
+through the ECO stage and the GDS, wrote the supply feed points again and
+found them equal to the committed ones, and ran the sign-off command with
+``--release``, which ended in SIGNOFF PASS with every check run and nothing
+open. The own checks and the hand-off set followed (23 files with the
+checksum list). The run took 53 minutes, with another run on the machine.
+The figures equal those of sign-off run 7 of the same commit, and the record
+check held them to ``runs/signoff.csv``.
 
 .. code-block:: text
 
