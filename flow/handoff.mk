@@ -232,12 +232,15 @@ handoff-check-cases: $(HANDOFF_DIR)/acanthus_tlp.sha256
 # Two hand-off sets compared at the block boundary. The abstracts and the
 # netlists' ports must be equal, and the timing models and stand-alone SDCs
 # are listed where they differ.
-COMPARE_OLD ?= build/handoff
-COMPARE_NEW ?= build/handoff-1.1
+# The earlier set is built from the commit of its release and named on the
+# command line, for example COMPARE_OLD=<checkout of 69f0477>/build/handoff-1.1
+COMPARE_OLD ?=
+COMPARE_NEW ?= build/handoff
 COMPARE_OUT ?= build/handoff-compare
 
 .PHONY: handoff-compare handoff-compare-case
 handoff-compare:
+	@test -n "$(COMPARE_OLD)" || { echo "handoff-compare: name the earlier set with COMPARE_OLD"; exit 1; }
 	@mkdir -p $(COMPARE_OUT)
 	cd $(COMPARE_OLD) && sha256sum --check --quiet acanthus_tlp.sha256
 	cd $(COMPARE_NEW) && sha256sum --check --quiet acanthus_tlp.sha256

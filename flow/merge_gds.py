@@ -58,7 +58,10 @@ for name in sorted(used):
 if missing:
     sys.exit("merge_gds: no layout for " + ", ".join(missing))
 
+# Library and structure dates are left at zero, so that two builds of one
+# commit give equal files
 save_options = db.SaveLayoutOptions()
 save_options.select_cell(top_cell.cell_index())
+save_options.gds2_write_timestamps = False
 layout.write(gds_file, save_options)
 print(f"merge_gds: wrote {gds_file} with {len(used)} cell masters")

@@ -56,7 +56,7 @@ model = ["models/thermal_process_monitor.v"]
 hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
-reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+reason = "scan flops are swapped in after the floorplan, stitched after global placement and stitched again by clock leaf after the clock tree"
 
 [[allow]]
 what   = "latch"
@@ -87,3 +87,21 @@ reason = "monitor domain reset level, synchronized into the core so that it rese
 scheme = "qualified"
 from   = ["u_monitor_interface.trim_held", "u_monitor_interface.enable_held", "u_monitor_interface.code_held"]
 reason = "held words, captured only while the synchronized request of their handshake is high and stable"
+
+# =============================================================================
+# Release 1.2 against release 1.1
+# =============================================================================
+
+# Release 1.1's figures from its sign-off (cell area and power with the
+# spares in, setup at the slow corner)
+[[goal]]
+figure = "cell_area_um2"
+max    = 9315.6
+
+[[goal]]
+figure = "power_mw"
+max    = 78.63
+
+[[goal]]
+figure = "setup_slack_ns"
+min    = 0.0133
