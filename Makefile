@@ -75,7 +75,8 @@ STAGE_INPUTS_2_floorplan = flow/floorplan.tcl $(STAGE_COMMON) $(FLOW_DIR)/1_synt
                            $(PLATFORM_DIR)/openRoad/make_tracks.tcl
 STAGE_INPUTS_3_scan      = flow/scan_swap.tcl $(STAGE_COMMON) $(FLOW_DIR)/2_floorplan.odb
 STAGE_INPUTS_4_pdn       = flow/pdn.tcl $(STAGE_COMMON) $(FLOW_DIR)/3_scan.odb
-STAGE_INPUTS_5_gplace    = flow/global_place.tcl flow/scan_stitch.tcl $(STAGE_COMMON) $(FLOW_DIR)/4_pdn.odb
+STAGE_INPUTS_5_gplace    = flow/global_place.tcl flow/scan_stitch.tcl flow/spare_cells.tcl $(STAGE_COMMON) \
+                           $(FLOW_DIR)/4_pdn.odb
 STAGE_INPUTS_6_dplace    = flow/detail_place.tcl $(STAGE_COMMON) $(FLOW_DIR)/5_gplace.odb
 
 # Each stamp hashes the stage before, so that stage is brought up to date first
@@ -111,6 +112,11 @@ $(FLOW_DIR)/6_dplace.png: $(FLOW_DIR)/6_dplace.odb scripts/picture.tcl
 clean-flow:
 	rm -rf $(FLOW_DIR)
 
+# A script of the flow's own on a saved database, outside the stage chain
+.PHONY: run-tcl
+run-tcl:
+	$(PNR_RUN) $(TCL)
+
 # =============================================================================
 # Checks
 # =============================================================================
@@ -145,13 +151,28 @@ check-cases: $(FLOW_DIR)/6_dplace.odb
 	    grep -q "FAIL $$item" $(CASES_DIR)/check_constraints.log || { echo "check_constraints passed $$item"; exit 1; }; done
 	@echo "check-cases: every check failed on its broken input"
 
+# Spare cell groups of the placed design, and the check failing on a broken copy
+.PHONY: spares spares-case
+spares: $(FLOW_DIR)/6_dplace.odb
+	@mkdir -p $(FLOW_DIR)/reports
+	python3 scripts/check_spares.py $(FLOW_DIR)/6_dplace.def $(CELL_LEFS) $(MACRO_LEFS) \
+	    | tee $(FLOW_DIR)/reports/6_check_spares.rpt
+
+spares-case: $(FLOW_DIR)/6_dplace.odb
+	@mkdir -p $(CASES_DIR)
+	python3 tests/cases/break_spares.py $(FLOW_DIR)/6_dplace.def $(CASES_DIR)/broken_spares.def
+	! python3 scripts/check_spares.py $(CASES_DIR)/broken_spares.def $(CELL_LEFS) $(MACRO_LEFS) \
+	    > $(CASES_DIR)/check_spares.log
+	for item in composition ties scan landing coverage; do \
+	    grep -q "FAIL $$item" $(CASES_DIR)/check_spares.log || { echo "check_spares passed $$item"; exit 1; }; done
+	@echo "spares-case: the spare check failed on its broken input"
+
 # =============================================================================
 # Further stages and checks
 # =============================================================================
 
 -include flow/backend.mk
 -include verif.mk
--include eco/eco.mk
 
 # =============================================================================
 # Continuous integration
@@ -176,7 +197,7 @@ ci-function: kit-views
 ci-early: $(FLOW_DIR)/6_dplace.def kit-views
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/6_dplace.def -j $(SIGNOFF_CORES) --out build/signoff/ci-early
 
-ci: ci-function ci-eco bench-lanes ci-flow check-cases verif xcheck-placed verif-cases ci-early
+ci: ci-function bench-lanes ci-flow check-cases spares spares-case verif xcheck-placed verif-cases ci-early
 
 # =============================================================================
 # Sign-off
@@ -201,7 +222,8 @@ signoff-run: finish kit-views
 # with the RTL leaves the payload counts (full-adder trees from synthesis) to
 # random runs, so the final netlist is also proved equal to the RTL here.
 signoff-own: finish
-	$(MAKE) scan-sim xcheck-placed equiv VERIF_DB=$(FINAL_DIR)/11_final.odb VERIF_DIR=build/verif-final
+	$(MAKE) scan-sim xcheck-placed equiv VERIF_DB=$(FINAL_DIR)/11_final.odb VERIF_DIR=build/verif-final \
+	    SCAN_CHAINS=$(FINAL_DIR)/scan_chains.txt
 	python3 scripts/check_keepout.py $(FINAL_DIR)/11_final.def
 	python3 tests/cases/break_keepout.py $(FINAL_DIR)/11_final.def build/verif-final/broken_keepout.def
 	! python3 scripts/check_keepout.py build/verif-final/broken_keepout.def
@@ -210,9 +232,32 @@ signoff-own: finish
 	! python3 scripts/monitor_ir.py build/verif-final/broken_ir
 	python3 scripts/vt_share.py build/verif-final/netlist/acanthus_tlp_scan.v
 	STAGE_INPUT=$(FINAL_DIR)/11_final.odb $(PNR_RUN) scripts/check_floorplan.tcl
+	$(MAKE) spares-final hold-cells hold-cells-case
 
-# Release 1.0, then release 1.1 as a change on its routed database
-signoff: power-sources signoff-run signoff-own eco-signoff
+# Spare groups on the final layout
+.PHONY: spares-final
+spares-final: finish
+	python3 scripts/check_spares.py $(FINAL_DIR)/11_final.def
+
+# Hold cells by the pin they lead to
+HOLD_LIMITS := --max-total 2500 --max-scan 800
+HOLD_REPORT := build/reports/hold_cells.rpt
+
+.PHONY: hold-cells hold-cells-case
+hold-cells: finish
+	@mkdir -p $(dir $(HOLD_REPORT))
+	python3 scripts/hold_cells.py $(FINAL_DIR)/11_final.def $(CELL_LEFS) $(MACRO_LEFS) $(HOLD_LIMITS) \
+	    | tee $(HOLD_REPORT)
+
+hold-cells-case: finish
+	@mkdir -p build/verif-final
+	python3 tests/cases/add_hold_cells.py $(FINAL_DIR)/11_final.def build/verif-final/extra_hold.def 801
+	! python3 scripts/hold_cells.py build/verif-final/extra_hold.def $(CELL_LEFS) $(MACRO_LEFS) $(HOLD_LIMITS) \
+	    > build/verif-final/extra_hold.log
+	grep -q "^FAIL hold_scan" build/verif-final/extra_hold.log
+	@echo "hold-cells-case: the count failed on 801 more hold cells at scan inputs"
+
+signoff: power-sources signoff-run signoff-own
 
 # Release: every check under the release bars, with nothing open, then the
 # targets that the sign-off command does not measure and the hand-off set
@@ -220,6 +265,3 @@ signoff: power-sources signoff-run signoff-own eco-signoff
 release: power-sources kit-views
 	signoff run $(SIGNOFF_CONFIG) --release -j 8 --out $(SIGNOFF_OUT)
 	$(MAKE) signoff-own handoff
-	$(MAKE) eco-finish eco-frozen
-	signoff run $(ECO_SIGNOFF_CONFIG) --release -j 8 --out $(ECO_SIGNOFF_OUT)
-	$(MAKE) eco-own eco-handoff

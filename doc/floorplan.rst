@@ -378,3 +378,107 @@ in any of these cases:
   leave a scan flop out;
 * the router's checker finds any marker in the placed database, before any
   signal is routed.
+
+9. Spare cells
+==============
+
+From release 1.2 the layout carries groups of spare cells, so that a later
+functional change can be made in the metal layers alone. Every placed cell
+must lie within 15 um of a group's centre, both in x and in y, which bounds
+the wire that such a change adds between a spare and the logic it joins.
+Groups stand on a regular grid over the standard-cell area, and one more
+group stands at the class decode of each lane, where the release 1.1 change
+landed. The cells of a group and the way a change uses them are given in
+*acanthus-tlp integration*, Section 9.
+
+The reach of 15 um allows a grid pitch of at most 30 um in each direction.
+The core is 123.174 um wide, so five columns are needed, and any pitch from
+23.3 to 30 um covers it. East of the keep-out the standard cells stand only
+in the middle strip (88.722 to 94.446 um), the east strip (115.506 to 124.254
+um) and the rows above and below the macro pairs. The two strip centres are
+28.296 um (524 sites) apart, and that pitch puts two columns on them. The
+other three columns then fall at 63.288 um in the 6.3 um band between the
+keep-out and the data pair's pin channel, at 34.992 um west of the keep-out
+and at 6.696 um near the west edge. The core is 186.3 um high, so seven rows
+are needed, and any pitch from 26.05 to 30 um covers it. A pitch of 27 um
+(100 rows) centred on the core puts the rows from 12.96 to 174.96 um, 12.15 um
+from the south and north core edges.
+
+The grid that results is given below.
+
+.. table:: Spare grid
+
+   ===============================  ==============================================
+   Item                             Value
+   ===============================  ==============================================
+   Columns                          5, at 6.696 + 28.296 *i* um
+   Rows                             7, at 12.960 + 27.000 *j* um
+   Grid groups                      35
+   Lane groups                      5, one for each decode lane
+   Group outline                    37 sites by 4 rows (1.998 x 1.080 um)
+   Widest gap to a group, x         14.148 um, halfway between two columns
+   Widest gap to a group, y         13.500 um, halfway between two rows
+   Room left for legalization       0.85 um in x, 1.5 um in y
+   ===============================  ==============================================
+
+No grid point falls on a macro, a pin channel or the keep-out. The placement
+script still finds the standard-cell area by query, from the rows less the
+hard placement blockages (the keep-out and the macro pairs with their
+channels) and less every macro with its halo. Each group goes to the nearest
+spot of whole sites and rows that takes its outline, so a grid point on
+blocked area would move to the nearest rows that are free. Every group keeps
+a clearance of one row and four sites from the others.
+
+Synthesis flattens the header decode of each lane, and its gates carry
+generated names in the placed database, so only the registers around it
+keep the lane's hierarchy. The class decode of a lane is therefore taken as
+the combinational cells that lie both in the fan-out of the lane's Type
+registers (``g_lane[l].u_extract.ext_dw0`` bits 31 to 24) and in the fan-in
+of its status and tag registers (``g_lane[l].u_rule.hdr_data`` bits 187 to
+191, ``tag_malformed`` and ``tag_unsupported``), which are the registers that
+release 1.1 changed. Each lane group is placed at the median of those cells.
+After global placement the five class decodes hold 102 to 113 cells each,
+and their medians lie within 7 um of one another near 47, 154 um. The five
+lane groups therefore form a cluster there, between the grid columns at
+34.992 and 63.288 um.
+
+The spares are created after global placement and the scan stitch, so no
+spare joins a chain, and detailed placement legalizes them with the rest.
+The table below gives how far the groups moved, measured on the DEF of the
+placement stage (after repair and legal placement) and on the final DEF.
+
+.. table:: Spare groups after legalization
+
+   ===============================================  ==========  ==========
+   Item                                             Placed      Final
+   ===============================================  ==========  ==========
+   Largest move of a grid group from its point      0.52 um     1.19 um
+   Largest distance of a cell from its group        1.65 um     2.89 um
+   Largest move of a lane group from its median     0.80 um     0.95 um
+   Widest gap from a placed cell to a group         14.23 um    14.53 um
+   ===============================================  ==========  ==========
+
+9.1 Spare check
+---------------
+
+``make spares`` checks the placed design against the rules below, from its
+DEF, and ``make spares-case`` shows the check failing on a copy with a spare
+removed, one resized, an input floating, a flop on a chain and the
+south-west group moved 40 um north. The check reads the composition from the
+flow settings and can be run on the final DEF in the same way. It fails in
+any of these cases:
+
+* fewer than 30 groups, or a name beginning with ``spare_`` outside the
+  pattern of the groups;
+* a group whose cells differ from the list in master, count or placement;
+* a spare input not on a tie cell of its own group at the listed level, or a
+  tie cell with more than 8 inputs or with a load outside its group;
+* a spare output on a net with any other pin;
+* a spare flop whose CLK, D, SE or SI is not tied, or whose QN is not open;
+* a grid group more than 3 um from its grid point, or a cell more than 5 um
+  from its group's centre;
+* a lane without its group, or a lane group more than 15 um in x or y from
+  the median of the lane's class decode;
+* a placed cell (taps, fill and decaps left out) more than 15 um in x or in
+  y from every group's centre;
+* spare cells below 0.5% or above 1.5% of the placed cells.

@@ -190,8 +190,139 @@ domain flops end chain 15 behind a lockup latch. The four reset
 synchronizer flops are not on a chain. In functional mode each ``scan_out``
 is gated by ``scan_en`` and held at 0.
 
-9. Release 1.1
+9. Spare cells
 ==============
+
+Release 1.2 carries 40 groups of spare cells, so that a later functional
+change can be made in the metal layers alone. Of these, 35 stand on a grid
+of five columns and seven rows over the standard-cell area, and five stand
+at the class decode of the five lanes, where the release 1.1 change landed.
+Every placed cell lies within 15 um of a group's centre in x and in y.
+*acanthus-tlp floorplan*, Section 9, derives the grid.
+
+9.1 Groups
+----------
+
+The names of the groups and their cells follow the pattern below.
+
+.. table:: Spare names
+
+   ==================  ====================================  =========================================
+   Object              Name                                  Example
+   ==================  ====================================  =========================================
+   Grid group          ``g00`` to ``g34``                    ``g07``, fourth column of the second row
+   Lane group          ``lane0`` to ``lane4``                ``lane3``, class decode of lane 3
+   Spare cell          ``spare_<group>_<cell>_<n>``          ``spare_g07_nand2_1``
+   Tie cell            ``spare_<group>_tiehi_<n>``,          ``spare_lane3_tielo_2``
+                       ``spare_<group>_tielo_<n>``
+   Tie net             ``spare_<group>_high_<n>``,           ``spare_g07_high_1``
+                       ``spare_<group>_low_<n>``
+   ==================  ====================================  =========================================
+
+Grid group ``g``\ *k* is centred on column *k* mod 5 and row *k* / 5, at
+6.696 + 28.296 (*k* mod 5) um in x and 12.960 + 27.000 (*k* / 5, rounded
+down) um in y, so ``g00`` stands at the south-west corner and ``g34`` at the
+north-east corner. Each lane group is centred on the median of its lane's
+class decode, and the five lie close together in the lane band north of the
+keep-out. Global placement writes every group's grid point or median and its
+centre to ``spare_groups.txt`` in the flow folder. The lane groups of the
+final layout are centred as follows.
+
+.. table:: Lane group centres, final layout
+
+   ========  ====================
+   Group     Centre (um)
+   ========  ====================
+   lane0     50.66, 156.68
+   lane1     48.48, 154.83
+   lane2     45.92, 152.00
+   lane3     49.76, 151.49
+   lane4     43.53, 152.73
+   ========  ====================
+
+Every group holds the cells below, all of them RVT to keep their leakage low.
+The kit has no multiplexer cell. AO22 is the nearest that the synthesized
+netlist uses, and with one of the group's inverters on the select it makes
+a two-input multiplexer. The flops are SDFHx1, the scan flop type, drive and
+Vt that the design uses most (11,446 of the 11,665 flops of synthesis are
+DFFHQNx1 in RVT, whose scan twin it is).
+
+.. table:: Cells of a group
+
+   ======  =======================  =====  ================  ==========================================
+   Cell    Master                   Count  Inputs tied high  Use
+   ======  =======================  =====  ================  ==========================================
+   inv     INVx1_ASAP7_75t_R        2      A                 inversion, select of the multiplexer
+   buf     BUFx2_ASAP7_75t_R        2      none              repeater on a long new wire
+   nand2   NAND2x1_ASAP7_75t_R      2      none
+   nor2    NOR2x1_ASAP7_75t_R       2      A, B
+   aoi22   AOI22x1_ASAP7_75t_R      1      all
+   oai22   OAI22x1_ASAP7_75t_R      1      all
+   xor2    XOR2x2_ASAP7_75t_R       1      A, B
+   ao22    AO22x1_ASAP7_75t_R       1      all               multiplexer, A1 the select and B1 its
+                                                             inverse, A2 and B2 the data
+   sdfh    SDFHx1_ASAP7_75t_R       2      CLK, D            new register (SE and SI low)
+   tiehi   TIEHIx1_ASAP7_75t_R      3                        8 inputs each
+   tielo   TIELOx1_ASAP7_75t_R      2                        5 inputs each
+   ======  =======================  =====  ================  ==========================================
+
+Each input is held at the level of least leakage at the typical corner,
+except SE and SI, which are low so that a spare flop takes D. The group
+then leaks about 1.45 nW, a fifth less than with every input low. The
+outputs are open. With its clock pin tied, a spare flop is no clock sink and
+belongs to no scan chain.
+
+The spare gates, the tie cells and their nets are dont_touch from the moment
+they are created, and the spare flops from the clock tree stage on, once the
+trees are built, because the tree builder stops on a flop under dont_touch.
+Repair therefore never resizes or removes a spare. It reports the tie cells
+as holding too many pins and leaves them as they are.
+
+The table gives the groups as measured on the layout after detailed
+placement and on the final layout. The placed cells leave out taps, fill
+and decaps (56,476 and 60,868 cells).
+
+.. table:: Spare groups
+
+   ===========================================  ==============  ==============
+   Item                                         Placed layout   Final layout
+   ===========================================  ==============  ==============
+   Groups                                       40              40
+   Cells in a group, 14 spares and 5 ties       19              19
+   Area a group                                 2.114 um2       2.114 um2
+   Spare cells                                  760             760
+   Share of the placed cells                    1.35%           1.25%
+   Area of the spare cells                      84.56 um2       84.56 um2
+   ===========================================  ==============  ==============
+
+9.2 Metal-only changes
+----------------------
+
+A change uses the spares of the group nearest to the logic that it alters,
+and keeps every cell and its place. Only the wiring on M1 to M7 and the vias
+change.
+
+* A spare gate is used by taking its inputs off the tie net and wiring them
+  to the functional nets, and by wiring its output to the loads. An input
+  that the function needs at a constant stays on a tie net, and each group
+  has both levels (a NAND2 works as an inverter with one input on
+  ``spare_<group>_high_<n>``).
+* A spare flop is used by wiring CLK to a leaf net of the ``clk`` tree near
+  the group, D to the data and QN to the loads. SE and SI stay tied low, so
+  the flop takes D. It stays out of the scan chains, because joining a chain
+  would change the chain's order and length.
+* A spare keeps its master, so its drive is that of the table. A long new
+  wire takes one of the group's BUFx2 as a repeater.
+* A tie cell left with fewer loads, or with none, stays in place.
+
+The spare check fails on every spare that a change uses, because its inputs
+leave the tie nets and its output is wired. Its faults after a change must
+name exactly the spares that the change lists. The change is then timed
+and signed off like any other, with the new clock sinks on the leaf nets
+that it used.
+
+10. Release 1.1
+===============
 
 Release 1.1 adds ``CONTROL`` bit 1 (DMWr enable, reset 0) and reads
 ``ID`` 0x41430101, as the interface specification gives. With the bit at 0

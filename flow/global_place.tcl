@@ -15,6 +15,7 @@ buffer_ports -buffer_cell BUFx2_ASAP7_75t_R
 global_placement -timing_driven -routability_driven -density $place_density
 
 source flow/scan_stitch.tcl
+source flow/spare_cells.tcl
 
 estimate_parasitics -placement
 report_worst_slack -max

@@ -114,6 +114,43 @@ set clock_layers         M4-M7
 set place_density        0.62
 
 # =============================================================================
+# Spare cells
+# =============================================================================
+
+# Grid of 524 sites by 100 rows, whose columns stand on the middle and east
+# strips, and one more group at the class decode of each lane
+set spare_pitch_x        28.296
+set spare_pitch_y        27.000
+set spare_offset_x       6.696
+set spare_offset_y       12.960
+set spare_reach          15.0
+set spare_group_rows     4
+
+# Inputs that a line does not name are tied low. Each level is the state of
+# least leakage, except that SE and SI stay low, so that a spare flop takes D
+# as soon as its clock and data are wired.
+#   Name    Master                 Count  Inputs tied high
+set spare_cells {
+    inv     INVx1_ASAP7_75t_R      2      {A}
+    buf     BUFx2_ASAP7_75t_R      2      {}
+    nand2   NAND2x1_ASAP7_75t_R    2      {}
+    nor2    NOR2x1_ASAP7_75t_R     2      {A B}
+    aoi22   AOI22x1_ASAP7_75t_R    1      {A1 A2 B1 B2}
+    oai22   OAI22x1_ASAP7_75t_R    1      {A1 A2 B1 B2}
+    xor2    XOR2x2_ASAP7_75t_R     1      {A B}
+    ao22    AO22x1_ASAP7_75t_R     1      {A1 A2 B1 B2}
+    sdfh    SDFHx1_ASAP7_75t_R     2      {CLK D}
+}
+set spare_tie_high       TIEHIx1_ASAP7_75t_R
+set spare_tie_low        TIELOx1_ASAP7_75t_R
+set spare_tie_fanout     8
+
+# Class decode of a lane, the cells between its Type registers and its
+# status and tag registers
+set spare_lane_sources   {^g_lane\[(\d+)\]\.u_extract\.ext_dw0\[(2[4-9]|3[01])\]}
+set spare_lane_sinks     {^g_lane\[(\d+)\]\.u_rule\.(hdr_data\[(18[7-9]|19[01])\]|tag_)}
+
+# =============================================================================
 # Clock tree
 # =============================================================================
 

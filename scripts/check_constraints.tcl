@@ -35,14 +35,34 @@ verdict constraint_match [expr {[llength $unmatched] == 0}] \
 set report $::env(FLOW_DIR)/reports/check_setup.rpt
 file mkdir [file dirname $report]
 check_setup -verbose > $report
-set findings {}
+# Each finding with the pins listed under it
+set entries {}
 set stream [open $report]
 foreach line [split [read $stream] "\n"] {
-    if {[string match -nocase "*warning*" $line] || [string match -nocase "*error*" $line]} { lappend findings [string trim $line] }
+    if {[string match -nocase "*warning*" $line] || [string match -nocase "*error*" $line]} {
+        lappend entries [list [string trim $line] {}]
+    } elseif {[regexp {^\s+(\S+)$} $line -> pin] && [llength $entries]} {
+        set last [lindex $entries end]
+        lset entries end [list [lindex $last 0] [concat [lindex $last 1] [list $pin]]]
+    }
 }
 close $stream
+
+# The spare flops' clock pins are tied off until a metal change uses them,
+# so a list of unclocked pins that names spare flops alone is no finding
+set findings {}
+set spare_clocks 0
+foreach entry $entries {
+    lassign $entry finding pins
+    if {[regexp {There are (\d+) unclocked register} $finding -> count] && $count == [llength $pins]
+            && [llength [lsearch -all -not -glob $pins spare_*/CLK]] == 0} {
+        set spare_clocks $count
+        continue
+    }
+    lappend findings $finding
+}
 verdict constrained [expr {[llength $findings] == 0}] \
-    [expr {[llength $findings] ? [join [lrange $findings 0 4] {; }] : "no unconstrained endpoint, missing delay, unclocked register or loop"}]
+    [expr {[llength $findings] ? [join [lrange $findings 0 4] {; }] : "no unconstrained endpoint, missing delay, unclocked register or loop ($spare_clocks spare flops tied off)"}]
 
 # =============================================================================
 # Supplies

@@ -397,7 +397,7 @@ set scan_flops 0
 set plain_flops {}
 foreach inst [$block getInsts] {
     set cell [[$inst getMaster] getName]
-    if {[string match {SDFH*} $cell]} { incr scan_flops }
+    if {[string match {SDFH*} $cell] && ![string match spare_* [$inst getName]]} { incr scan_flops }
     if {[regexp {^DFF} $cell] && ![regexp {u_(core|mon)_reset_sync\.} [$inst getName]]} { lappend plain_flops [$inst getName] }
 }
 set shortest [tcl::mathfunc::min {*}$lengths]
