@@ -17,8 +17,12 @@ set reports   $stage_dir/reports
 file mkdir $reports
 
 set extraction_rules $::env(PLATFORM_DIR)/rcx_patterns.rules
-set setup_margin 5
-set hold_margin  10
+# Setup is repaired up to 20 ps, because the sign-off goal of release 1.2 is
+# the 13.3 ps of release 1.1 and the router's extraction reads within a few
+# ps of sign-off. Hold padding still keeps 5 ps of setup.
+set setup_margin      20
+set hold_setup_margin 5
+set hold_margin       10
 
 # The repair needs extracted wires, which a layout with shorts does not give
 proc extract_routed {spef} {
@@ -79,7 +83,7 @@ repair_timing -setup -setup_margin $setup_margin
 unset_dont_use $hold_cells
 # Hold padding keeps the setup margin, or it lands on the read-enable path
 # from host_hdr_ready and leaves 2 ps of setup there
-repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin -setup_margin $hold_setup_margin
 set_dont_use $hold_cells
 
 # Only new and changed cells move: the rest is locked while they are legalized

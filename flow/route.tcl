@@ -35,7 +35,7 @@ if {$::env(ROUTE_STEP) eq "global"} {
     # =========================================================================
 
     global_route -start_incremental
-    set setup_margin 0
+    set setup_margin 20
     set hold_margin  5
     repair_timing -setup -setup_margin $setup_margin
     unset_dont_use $hold_cells
