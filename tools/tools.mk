@@ -19,3 +19,7 @@ TIMER_RUN = $(PICTURE_TOOL) -no_init -exit
 SIM_TOOL  := poppy
 EQUIV_RUN  = tools/equiv.sh
 SIM_RUN    = $(SIM_TOOL) sim -nospecify --threads 4 --build-threads 4
+
+# Options of the router's own that the stage scripts take from a hook
+PNR_HOOKS := tools/pnr_hooks.tcl
+export PNR_HOOKS
