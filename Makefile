@@ -48,7 +48,7 @@ export TOP LANES FLOW_DIR FLOW_THREADS RTL_FILES FLOW_SDC PLATFORM_DIR DONT_USE_
 export CELL_LIBS_SLOW MACRO_LIBS_SLOW TECH_LEF CELL_LEFS MACRO_LEFS
 
 VIEWS := $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(CELL_LIBS_SLOW) $(MACRO_LIBS_SLOW)
-STAGE_COMMON := flow/load.tcl flow/settings.tcl $(FLOW_SDC) $(VIEWS) $(PLATFORM_DIR)/setRC.tcl \
+STAGE_COMMON := flow/load.tcl flow/settings.tcl $(PNR_HOOKS) $(FLOW_SDC) $(VIEWS) $(PLATFORM_DIR)/setRC.tcl \
                 FLOW_THREADS=$(FLOW_THREADS)
 
 # =============================================================================
@@ -232,7 +232,8 @@ signoff-own: finish
 	! python3 scripts/monitor_ir.py build/verif-final/broken_ir
 	python3 scripts/vt_share.py build/verif-final/netlist/acanthus_tlp_scan.v
 	STAGE_INPUT=$(FINAL_DIR)/11_final.odb $(PNR_RUN) scripts/check_floorplan.tcl
-	$(MAKE) spares-final hold-cells hold-cells-case
+	python3 scripts/scan_hops.py $(FINAL_DIR)/11_final.def $(FINAL_DIR)/scan_chains.txt
+	$(MAKE) spares-final hold-cells hold-cells-case scan-hops-case
 
 # Spare groups on the final layout
 .PHONY: spares-final

@@ -66,8 +66,8 @@ scan-sim: $(SCAN_NETLIST) $(CELL_MODELS)
 
 scan-sim-case: $(SCAN_NETLIST) $(CELL_MODELS)
 	@mkdir -p $(VERIF_CASES)/scan
-	python3 tests/cases/break_chain.py $(FLOW_DIR)/scan_chains.txt $(SCAN_NETLIST) $(VERIF_CASES)/broken_chain.v
-	python3 tests/scan_chains.py $(FLOW_DIR)/scan_chains.txt $(SCAN_NETLIST) $(VERIF_CASES)/scan/chains.svh
+	python3 tests/cases/break_chain.py $(SCAN_CHAINS) $(SCAN_NETLIST) $(VERIF_CASES)/broken_chain.v
+	python3 tests/scan_chains.py $(SCAN_CHAINS) $(SCAN_NETLIST) $(VERIF_CASES)/scan/chains.svh
 	! $(SIM_RUN) --top scan_shift_tb -I $(VERIF_CASES)/scan tests/scan_shift_tb.sv $(VERIF_CASES)/broken_chain.v \
 	    $(SIM_LIBRARY) > $(VERIF_CASES)/scan_sim.log 2>&1
 	grep -q "^chain 7: .* bits wrong" $(VERIF_CASES)/scan_sim.log

@@ -40,7 +40,8 @@ backend: finish
 $(BACKEND_DIR)/%.inputs: FORCE
 	@scripts/stamp.sh $@ $(STAGE_INPUTS_$*)
 
-STAGE_INPUTS_7_cts    = flow/cts.tcl $(BACKEND_COMMON) $(FLOW_DIR)/6_dplace.odb
+STAGE_INPUTS_7_cts    = flow/cts.tcl flow/input_clock.tcl flow/scan_restitch.tcl $(BACKEND_COMMON) \
+                        $(FLOW_DIR)/6_dplace.odb
 STAGE_INPUTS_8_groute = flow/route.tcl $(BACKEND_COMMON) $(BACKEND_DIR)/7_cts.odb ROUTE_STEP=global
 STAGE_INPUTS_9_route  = flow/route.tcl $(BACKEND_COMMON) $(BACKEND_DIR)/8_groute.odb ROUTE_STEP=detail
 STAGE_INPUTS_10_eco   = flow/eco.tcl $(BACKEND_COMMON) $(BACKEND_DIR)/9_route.odb
@@ -82,3 +83,17 @@ $(BACKEND_DIR)/9_route.png: $(BACKEND_DIR)/9_route.odb scripts/picture.tcl
 
 clean-backend:
 	rm -rf $(BACKEND_DIR)
+
+# Scan hops of the restitched chains, and the measure failing on a swapped order
+.PHONY: scan-hops scan-hops-case
+scan-hops: $(BACKEND_DIR)/7_cts.odb
+	python3 scripts/scan_hops.py $(BACKEND_DIR)/7_cts.def $(BACKEND_DIR)/scan_chains.txt \
+	    | tee $(BACKEND_DIR)/reports/7_scan_hops.rpt
+
+scan-hops-case: $(BACKEND_DIR)/7_cts.odb
+	@mkdir -p $(BACKEND_DIR)/cases
+	python3 tests/cases/swap_scan_order.py $(BACKEND_DIR)/scan_chains.txt $(BACKEND_DIR)/cases/swapped_scan_chains.txt
+	! python3 scripts/scan_hops.py $(BACKEND_DIR)/7_cts.def $(BACKEND_DIR)/cases/swapped_scan_chains.txt \
+	    > $(BACKEND_DIR)/cases/scan_hops.log
+	grep -q "^FAIL scan_hops: chain 7: " $(BACKEND_DIR)/cases/scan_hops.log
+	@echo "scan-hops-case: the hop measure failed on the swapped order"

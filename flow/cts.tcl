@@ -234,6 +234,30 @@ foreach scene {func_slow func_typical func_fast} {
 close $offsets
 
 # =============================================================================
+# Input register clocks
+# =============================================================================
+
+source flow/input_clock.tcl
+
+# =============================================================================
+# Scan chains by clock leaf
+# =============================================================================
+
+source flow/scan_restitch.tcl
+
+# =============================================================================
+# Spare flops
+# =============================================================================
+
+# The spare flops stay free until the trees are built, because the tree
+# builder stops on a flop that may not be touched
+foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]] && [string match SDF* [[$inst getMaster] getName]]} {
+        $inst setDoNotTouch 1
+    }
+}
+
+# =============================================================================
 # Timing repair and legalization
 # =============================================================================
 
@@ -245,7 +269,7 @@ set hold_margin  5
 
 repair_timing -setup -setup_margin $setup_margin
 unset_dont_use $hold_cells
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options
 set_dont_use $hold_cells
 detailed_placement
 check_placement -verbose

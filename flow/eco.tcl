@@ -83,7 +83,7 @@ repair_timing -setup -setup_margin $setup_margin
 unset_dont_use $hold_cells
 # Hold padding keeps the setup margin, or it lands on the read-enable path
 # from host_hdr_ready and leaves 2 ps of setup there
-repair_timing -hold -hold_margin $hold_margin -setup_margin $hold_setup_margin
+repair_timing -hold -hold_margin $hold_margin -setup_margin $hold_setup_margin {*}$hold_repair_options
 set_dont_use $hold_cells
 
 # Only new and changed cells move: the rest is locked while they are legalized

@@ -3,6 +3,10 @@
 # -----------------------------------------------------------------------------
 
 source flow/settings.tcl
+
+# Options of the router's own come from the tool scripts
+set hold_repair_options {}
+if {[info exists ::env(PNR_HOOKS)]} { source $::env(PNR_HOOKS) }
 set_thread_count $::env(FLOW_THREADS)
 suppress_message PPL 70
 
