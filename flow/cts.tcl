@@ -43,6 +43,12 @@ foreach port [unbuffered_ports] {
 set left [unbuffered_ports]
 if {[llength $left]} { error "cts: ports still meet logic directly: $left" }
 
+# Setup repair takes out buffers that gain it nothing, and took the one on
+# rst_n, whose only loads are the reset synchronizer's flops
+foreach inst [$block getInsts] {
+    if {[string match port_buffer* [$inst getName]]} { $inst setDoNotTouch 1 }
+}
+
 # =============================================================================
 # Clock wires
 # =============================================================================
