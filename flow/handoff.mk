@@ -41,7 +41,7 @@ PYTHON_EXE       ?= python3
 handoff: $(HANDOFF_DIR)/acanthus_tlp.sha256
 
 STAGE_INPUTS_12_handoff = flow/handoff.tcl $(BACKEND_COMMON) $(HANDOFF_ODB) $(HANDOFF_DEF_FILE) $(HANDOFF_GDS) \
-                          $(HANDOFF_MONITOR_VIEWS) /opt/signoff/sdc.tcl scripts/handoff_timing.tcl scripts/handoff_sdc.py \
+                          $(HANDOFF_MONITOR_VIEWS) $(HANDOFF_LAYOUT)/scan_order.txt /opt/signoff/sdc.tcl scripts/handoff_timing.tcl scripts/handoff_sdc.py \
                           scripts/handoff_gds.py scripts/handoff_abstract.py scripts/handoff_notes.py
 
 $(HANDOFF_WORK).inputs: FORCE
@@ -72,6 +72,7 @@ $(HANDOFF_DIR)/acanthus_tlp.sha256: $(HANDOFF_WORK).inputs
 	python3 scripts/handoff_abstract.py $(HANDOFF_WORK)/abstract_shapes.tsv $(HANDOFF_ODB) $(TOP) \
 	    $(HANDOFF_DIR)/acanthus_tlp.lef
 	cp $(HANDOFF_MONITOR_VIEWS) $(HANDOFF_DIR)/
+	cp $(HANDOFF_LAYOUT)/scan_order.txt $(HANDOFF_DIR)/acanthus_tlp_scan_order.txt
 	python3 scripts/handoff_notes.py $(HANDOFF_DIR) $(HANDOFF_WORK)/gds.tsv $(HANDOFF_ODB) $(HANDOFF_DIR)/README.txt
 	cd $(HANDOFF_DIR) && sha256sum $$(ls | grep -v '\.sha256$$') > acanthus_tlp.sha256.tmp
 	mv $@.tmp $@

@@ -24,6 +24,8 @@ KINDS = [
      "from the committed SDC and the corner's clock arrivals"),
     (r"acanthus_tlp_shift_(ss|tt|ff)\.sdc", "scan shift mode SDC, stand-alone, port delays as plain numbers", None,
      "from the committed SDC and the corner's clock arrivals"),
+    (r"acanthus_tlp_scan_order\.txt", "scan chains in shift order with each bit's polarity, for the tester", "-",
+     "written by the restitch after the clock tree"),
     (r"thermal_process_monitor\.lef", "monitor abstract", "-", "copied from the project's views"),
     (r"thermal_process_monitor_(ss|tt|ff)\.lib", "monitor timing view", None, "copied from the project's views"),
     (r"thermal_process_monitor\.v", "monitor simulation model", "-", "copied from the project's models"),
