@@ -36,10 +36,11 @@ $(REPORTS_DIR)/path_classes.rpt: $(BACKEND_DIR)/11_final.odb scripts/path_classe
 
 layout-picture: $(LAYOUT_PICTURE)
 
-$(LAYOUT_PICTURE): $(BACKEND_DIR)/11_final.def scripts/layout_picture.tcl
+$(LAYOUT_PICTURE): $(BACKEND_DIR)/11_final.def scripts/layout_picture.tcl scripts/mark_spares.py
 	@mkdir -p $(REPORTS_DIR)/logs
-	PICTURE_DEF=$< PICTURE_PNG=$@ timeout $(REPORT_TIMEOUT) env $(PICTURE_RUN) scripts/layout_picture.tcl 2>&1 \
-	    | tee $(REPORTS_DIR)/logs/layout_picture.log
+	PICTURE_DEF=$< PICTURE_PNG=$(basename $@)_plain.png timeout $(REPORT_TIMEOUT) env $(PICTURE_RUN) \
+	    scripts/layout_picture.tcl 2>&1 | tee $(REPORTS_DIR)/logs/layout_picture.log
+	python3 scripts/mark_spares.py $< $(basename $@)_plain.png $@
 
 # The committed picture, reduced to 64 colours so that it stays small
 .PHONY: doc-picture
