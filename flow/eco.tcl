@@ -31,6 +31,11 @@ proc extract_routed {spef} {
     }
     write_spef $spef
     read_spef  $spef
+
+    # The port budgets' reference register is chosen again on these wires
+    read_sdc -mode func  $::env(FLOW_SDC)
+    read_sdc -mode shift $::env(SHIFT_SDC)
+    read_spef $spef
 }
 
 # Master and place of every cell, and the pins on every net, to find what

@@ -27,6 +27,13 @@ if {$::env(ROUTE_STEP) eq "global"} {
 
     global_route -congestion_iterations 100 -congestion_report_file $reports/8_congestion.rpt -verbose
 
+    # The port budgets' reference register is chosen when the SDC is read, so
+    # the SDC is read again once the wires are estimated. Read at load time,
+    # without wires, it took a register 14 ps from the mean and put the hold
+    # of the data-link inputs 14 ps above sign-off's figure (run 20).
+    estimate_parasitics -global_routing
+    read_sdc -mode func  $::env(FLOW_SDC)
+    read_sdc -mode shift $::env(SHIFT_SDC)
     estimate_parasitics -global_routing
     report_stage 8_groute_before_repair
 
@@ -89,6 +96,9 @@ if {$::env(ROUTE_STEP) eq "global"} {
         estimate_parasitics -global_routing
     } else {
         write_spef $stage_dir/9_route.spef
+        read_spef  $stage_dir/9_route.spef
+        read_sdc -mode func  $::env(FLOW_SDC)
+        read_sdc -mode shift $::env(SHIFT_SDC)
         read_spef  $stage_dir/9_route.spef
     }
     report_stage 9_route
