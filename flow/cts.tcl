@@ -270,12 +270,16 @@ foreach inst [$block getInsts] {
 # The kit's delay cells are barred with the other small cells, but they pad a
 # hold path with fewer cells than buffers do, so hold repair may use them
 set hold_cells   {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
-set setup_margin 0
-set hold_margin  5
+# Hold padding keeps 5 ps of setup, as in the ECO stage. Without it a delay
+# cell landed on the shared part of a read-address path from host_hdr_ready
+# and took 41 ps of its setup (run 21).
+set setup_margin      0
+set hold_margin       5
+set hold_setup_margin 5
 
 repair_timing -setup -setup_margin $setup_margin
 unset_dont_use $hold_cells
-repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options
+repair_timing -hold -hold_margin $hold_margin -setup_margin $hold_setup_margin {*}$hold_repair_options
 set_dont_use $hold_cells
 detailed_placement
 check_placement -verbose

@@ -30,7 +30,7 @@ if {$::env(ROUTE_STEP) eq "global"} {
     # The port budgets' reference register is chosen when the SDC is read, so
     # the SDC is read again once the wires are estimated. Read at load time,
     # without wires, it took a register 14 ps from the mean and put the hold
-    # of the data-link inputs 14 ps above sign-off's figure (run 20).
+    # of the data-link inputs 14 ps above sign-off's figure (run 19).
     estimate_parasitics -global_routing
     read_sdc -mode func  $::env(FLOW_SDC)
     read_sdc -mode shift $::env(SHIFT_SDC)
@@ -42,11 +42,12 @@ if {$::env(ROUTE_STEP) eq "global"} {
     # =========================================================================
 
     global_route -start_incremental
-    set setup_margin 20
-    set hold_margin  5
+    set setup_margin      20
+    set hold_margin       5
+    set hold_setup_margin 5
     repair_timing -setup -setup_margin $setup_margin
     unset_dont_use $hold_cells
-    repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options
+    repair_timing -hold -hold_margin $hold_margin -setup_margin $hold_setup_margin {*}$hold_repair_options
     set_dont_use $hold_cells
     detailed_placement
     global_route -end_incremental -congestion_report_file $reports/8_congestion_repair.rpt
