@@ -15,19 +15,3 @@ acanthus_tlp,setup_slack_ns,0.026414
 acanthus_tlp,synth_cells,47742
 acanthus_tlp,timed_endpoints,53605
 acanthus_tlp,wire_length_um,686725
-acanthus_tlp_eco_dmwr,bench_accepted_bytes_per_ns,63.93
-acanthus_tlp_eco_dmwr,bench_empty_store_latency_cycles,9
-acanthus_tlp_eco_dmwr,bench_link_backlog_max_dws,16
-acanthus_tlp_eco_dmwr,cell_area_um2,9315.6
-acanthus_tlp_eco_dmwr,core_area_um2,22947.3
-acanthus_tlp_eco_dmwr,die_area_um2,23562.9
-acanthus_tlp_eco_dmwr,excepted_endpoints,70
-acanthus_tlp_eco_dmwr,exceptions,12
-acanthus_tlp_eco_dmwr,hold_slack_ns,0.006714
-acanthus_tlp_eco_dmwr,max_delays_ns,6
-acanthus_tlp_eco_dmwr,period_ns,1
-acanthus_tlp_eco_dmwr,power_mw,78.6295
-acanthus_tlp_eco_dmwr,setup_slack_ns,0.013331
-acanthus_tlp_eco_dmwr,synth_cells,47876
-acanthus_tlp_eco_dmwr,timed_endpoints,53609
-acanthus_tlp_eco_dmwr,wire_length_um,687714
