@@ -238,7 +238,7 @@ signoff-own: finish
 # Spare groups on the final layout
 .PHONY: spares-final
 spares-final: finish
-	python3 scripts/check_spares.py $(FINAL_DIR)/11_final.def
+	python3 scripts/check_spares.py $(FINAL_DIR)/11_final.def $(CELL_LEFS) $(MACRO_LEFS)
 
 # Hold cells by the pin they lead to
 HOLD_LIMITS := --max-total 2500 --max-scan 800

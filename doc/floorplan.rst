@@ -259,7 +259,7 @@ use a cut pitch of 0.34 by 0.08 um, because the default array puts V6 cuts
 The flops are swapped for the kit's scan flops once the floorplan stands. The
 scan flops have QN only, like the flops that synthesis uses, so their pins map
 one to one. After global placement the flops are stitched into 16 chains by
-place. The core is cut into 16 stripes west to east, each with as many flops as
+place, and after the clock tree again by clock leaf (section 6.1). The core is cut into 16 stripes west to east, each with as many flops as
 its chain, and a chain runs north through the western half of its stripe and
 back south through the eastern half, so it starts and ends near its pins on
 the south edge. The chain lengths differ by one flop at most (729 flops each
@@ -271,8 +271,30 @@ there. A flop with a synchronous reset at the end of the chain was not used,
 because its output would still change in functional mode and differ from
 the RTL.
 
+6.1 Restitch by clock leaf
+-------------------------
+
+Once the clock trees are built, the chains are stitched again so that each
+hop runs between flops of one clock leaf. A hop between two leaves sees the
+skew of the tree branches below their common node, and at the fast corner,
+with 10 ps of hold uncertainty and the derates, most such hops needed a hold
+cell (3,368 of them in release 1.1). The restitch walks both trees down to
+their leaf nets, keeps each leaf's flops together (a leaf is split only where
+its flops lie more than 10 um apart), and fills 16 stripes west to east with
+whole leaves in the order of the scan_in pins. Where a stripe's edge falls
+inside a leaf, that leaf is split, so at most 15 cuts land inside a leaf.
+Each chain is then walked as a shortest path from its scan_in pin to its
+scan_out pin over its leaves, where a step costs its distance plus 2 um for
+every tree net between the two leaves, so that sibling leaves follow each
+other. The flops of a leaf are visited by the same rule. Spare flops are
+left out. In run 21, 11,087 of the 11,650 hops lie within one leaf and 563
+cross leaves, and the hops are 21,805 um long in all, against 21,103 um by
+place in release 1.1. The chain lengths and the scan pins stay, and the new
+order goes to the tester with the hand-off set.
+
 The 41 monitor domain flops follow at the end of chain 15 behind a lockup
-latch (DLLx1, open while clk is low), nearest first. No chain ends on the first
+latch (DLLx1, open while clk is low), nearest first. The restitch clocks the
+latch from the leaf of the last core flop before it. No chain ends on the first
 stage of a synchronizer. The four flops of the two reset synchronizers need an
 asynchronous reset, which no scan flop of the kit has, so they stay out of
 the chains.

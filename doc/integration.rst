@@ -14,7 +14,8 @@ west and east edges are exactly 1.5 times its north and south edges. It uses
 M1 to M7, and nothing of the block lies above M7, so the chip may cross it on
 M8 and M9 only. Its supply pins are the M7 straps. The figures in this
 document come from run 17 and sign-off run 7 of commit 8117489 (release
-1.0) unless a table says otherwise.
+1.0) unless a table or section says otherwise. Section 11 gives what
+release 1.2 changes and its figures.
 
 2. Hand-off views
 =================
@@ -184,11 +185,18 @@ VSS pair of M7 straps centred on it.
 8. Test
 =======
 
-Scan uses 16 chains from ``scan_in[k]`` to ``scan_out[k]`` of 729 flops each,
-shifted at 100 MHz with ``scan_en`` and ``test_mode`` at 1. The 41 monitor
-domain flops end chain 15 behind a lockup latch. The four reset
-synchronizer flops are not on a chain. In functional mode each ``scan_out``
-is gated by ``scan_en`` and held at 0.
+Scan uses 16 chains from ``scan_in[k]`` to ``scan_out[k]``, fifteen of 729
+flops and one of 730, shifted at 100 MHz with ``scan_en`` and ``test_mode``
+at 1. The 41 monitor domain flops end chain 15 behind a lockup latch. The
+four reset synchronizer flops and the spare flops are not on a chain. In
+functional mode each ``scan_out`` is gated by ``scan_en`` and held at 0.
+
+From release 1.2 on, the chains are stitched again after the clock tree, so
+that a chain runs through whole clock leaves (11,087 of 11,650 hops lie
+within one leaf). The order therefore follows the layout, and the hand-off
+set gives it for the tester in ``acanthus_tlp_scan_order.txt``: one line a
+flop with its chain, its position from ``scan_in`` and the polarity of its
+bit at load and at unload, since every scan flop has QN only.
 
 9. Spare cells
 ==============
@@ -225,19 +233,20 @@ down) um in y, so ``g00`` stands at the south-west corner and ``g34`` at the
 north-east corner. Each lane group is centred on the median of its lane's
 class decode, and the five lie close together in the lane band north of the
 keep-out. Global placement writes every group's grid point or median and its
-centre to ``spare_groups.txt`` in the flow folder. The lane groups of the
-final layout are centred as follows.
+centre to ``spare_groups.txt`` in the flow folder. The lane groups are
+centred as follows at global placement (run 21). Detailed placement moves a
+group's cells by less than 5 um.
 
-.. table:: Lane group centres, final layout
+.. table:: Lane group centres
 
    ========  ====================
    Group     Centre (um)
    ========  ====================
-   lane0     50.66, 156.68
-   lane1     48.48, 154.83
-   lane2     45.92, 152.00
-   lane3     49.76, 151.49
-   lane4     43.53, 152.73
+   lane0     50.30, 156.60
+   lane1     48.09, 154.71
+   lane2     45.50, 152.01
+   lane3     49.49, 151.47
+   lane4     43.28, 152.55
    ========  ====================
 
 Every group holds the cells below, all of them RVT to keep their leakage low.
@@ -279,8 +288,8 @@ Repair therefore never resizes or removes a spare. It reports the tie cells
 as holding too many pins and leaves them as they are.
 
 The table gives the groups as measured on the layout after detailed
-placement and on the final layout. The placed cells leave out taps, fill
-and decaps (56,476 and 60,868 cells).
+placement and on the final layout of run 21. The placed cells leave out
+taps, fill and decaps (56,476 and 58,234 cells).
 
 .. table:: Spare groups
 
@@ -291,7 +300,7 @@ and decaps (56,476 and 60,868 cells).
    Cells in a group, 14 spares and 5 ties       19              19
    Area a group                                 2.114 um2       2.114 um2
    Spare cells                                  760             760
-   Share of the placed cells                    1.35%           1.25%
+   Share of the placed cells                    1.35%           1.31%
    Area of the spare cells                      84.56 um2       84.56 um2
    ===========================================  ==============  ==============
 
@@ -357,5 +366,50 @@ releases differ as the table below gives (hand-off record 2).
    ==============================  ================================================================
 
 Scan then holds 730 flops in chain 7 and 729 in the other chains.
-``make eco-handoff`` writes the 1.1 set to ``build/handoff-1.1`` beside the
-1.0 set.
+At commit 69f0477, ``make eco-handoff`` writes the 1.1 set to
+``build/handoff-1.1`` beside the 1.0 set.
+
+11. Release 1.2
+===============
+
+Release 1.2 keeps the function, the registers and the ``ID`` of release 1.1
+(0x41430101) on a new layout of the same outline, pins and macro places. It
+adds the spare groups of section 9 and scan chains ordered by clock leaf, and
+needs 814 hold cells where 1.1 needed 5,097 (run 21, sign-off run 13). The
+abstract, the pins and their shapes and the netlist ports equal those of
+release 1.1, so a chip's floorplan and its routing to the block stay. Every
+other view is new (hand-off record 3).
+
+.. table:: What a chip that took release 1.1 must redo
+
+   ==============================  ================================================================
+   View or step                    Release 1.2
+   ==============================  ================================================================
+   Floorplan, pin access, power    nothing: abstract, pins and M7 straps equal those of 1.1
+   Netlist                         take the new netlists, whose ports are equal
+   GDS                             take the new GDS: every layer changes
+   Timing                          take the new models, SPEF and stand-alone SDCs, and time the
+                                   chip again at every corner. Every arc moved. Output
+                                   transitions fall at large loads, by up to 785 ps at 92 fF on
+                                   ``host_hdr_data[177]``, whose port wire is now 0.3 fF where it
+                                   was 30.3 fF, and the SDC port delays move by 1.5 to 8.7 ps
+   Test                            load the new scan order; the chain ports and lengths are kept,
+                                   the order of the flops is not
+   Metal-only changes              possible from this release on, with the spares of section 9
+   ==============================  ================================================================
+
+The figures of release 1.2 against 1.1 are those below (sign-off runs 9
+and 13).
+
+.. table:: Release 1.2 against release 1.1
+
+   ==============================  ==============  ==============
+   Figure                          Release 1.1     Release 1.2
+   ==============================  ==============  ==============
+   Cell area                       9,315.6 um2     9,169.5 um2
+   Total power, typical            78.63 mW        78.595 mW
+   Setup slack, slow               +13.3 ps        +15.0 ps
+   Hold slack, fast                +6.7 ps         +7.7 ps
+   Hold cells                      5,097           814
+   Spare cells                     0               760
+   ==============================  ==============  ==============

@@ -532,7 +532,8 @@ one tester source, so they are timed as one synchronous pair.
 
 Full scan uses 16 chains on ``scan_in[15:0]`` and ``scan_out[15:0]`` whose
 lengths differ by at most one flop. The chains are stitched by location after
-the first global placement. The monitor-domain flops sit at the end of one
+the first global placement and again by clock leaf once the clock tree is
+built, and the final order is handed to the tester. The monitor-domain flops sit at the end of one
 chain behind a lockup latch. The reset synchronizer flops need an asynchronous
 reset, which no scan flop of the kit has, so they stay out of the chains and
 are listed. No chain ends on the first stage of a synchronizer. Clock gates are

@@ -38,6 +38,29 @@ fails there. The targets are listed in the table below.
 placed netlists are written from the placement database into
 ``build/verif/netlist``, and every result goes below ``build/verif``.
 
+On the final layout ``make signoff-own`` also runs the scan shift with the
+chain file of the restitch (``build/backend/scan_chains.txt``), and three
+counts of the layout, each with a broken input on which it must fail.
+
+.. table:: Counts of the final layout
+
+   ===================  ======================================  ==========================================
+   Target               Measures                                Broken input
+   ===================  ======================================  ==========================================
+   ``spares-final``     spare groups, composition, ties,        a spare removed, one resized, an input
+                        outputs, chains, coverage, share        floating, a spare flop on a chain net, a
+                                                                group moved (``spares-case``, placed)
+   ``hold-cells``       hold cells by the pin they lead to,     801 delay cells more ahead of scan inputs
+                        at most 2,500 and 800 at scan inputs    (``hold-cells-case``)
+   ``scan-hops``        every hop of the chain file against     two flops of chain 7 swapped in the file
+                        the layout, hops within one leaf        (``scan-hops-case``)
+   ===================  ======================================  ==========================================
+
+The scan shift checks each chain's length and polarity only, so a chain
+file whose order is wrong would still pass it. ``scripts/scan_hops.py``
+walks every hop of the final layout from the file and fails on any hop that
+the layout does not have.
+
 2. Equivalence
 ==============
 

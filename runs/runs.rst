@@ -92,12 +92,31 @@ and macros.
                                                                                         9f3fa9e
    S11  release, run 18    +13.3     0.0        +6.7      0         0      14,650       release 1.1: SIGNOFF PASS
                                                                                         under --release, nothing open
+   19a  ECO and GDS        +9.4      0.0        +11.6     0         0      14,692       reference: the 1.1 RTL with
+                                                                                        the 1.1 flow, 5,607 hold cells
+   19b  ECO and GDS        +21.7     0.0        +12.8     0         0      14,652       spares and restitch: 3,152
+                                                                                        hold cells, 2,490 on D pins
+   19   ECO and GDS        +24.4     0.0        +10.0     0         0      14,525       hold repair of missed ends
+                                                                                        only: 814 hold cells
+   S12  sign-off, run 19   +44.4     0.0        +1.9      0         0      14,525       rst_n without its port
+                                                                                        buffer; hold 8 ps under the
+                                                                                        router's figure
+   20   global route       -22.8     -56.1      not kept  0         n/a    14,501       port buffers kept: stops at
+                                                                                        the setup floor, reference
+                                                                                        register 49 ps off the mean
+   21   ECO and GDS        +11.9     0.0        +10.0     0         0      14,504       SDCs read again on the wires:
+                                                                                        release 1.2
+   S13  sign-off, run 21   +15.0     0.0        +7.7      0         0      14,504       SIGNOFF PASS, goals met
+   22   ECO and GDS        +11.9     0.0        +10.0     0         0      14,504       hold repair keeps 5 ps of
+                                                                                        setup at every stage: same
+                                                                                        DEF as run 21
    ===  =================  ========  =========  ========  ========  =====  ===========  ===============================
 
-Rows S1 to S11 are whole sign-off runs, whose timing is the sign-off
+Rows S1 to S13 are whole sign-off runs, whose timing is the sign-off
 command's own, with extracted parasitics and propagated clocks, and whose DRC
 column counts the router's violations in the routed layout. Their records
-are ``signoff01.rst`` to ``signoff06.rst`` and ``release01.rst``. Rows 11 to
+are ``signoff01.rst`` to ``signoff06.rst``, ``release01.rst`` and
+``release02.rst``. Rows 11 to
 17 and S4 to S6 were made in scratch copies of the working tree, S7, S8 and
 S10 from clean checkouts of the commits that their records name. Rows 18a
 to 18 change the routed layout of run 17 (release 1.1, record ``run18.rst``).
@@ -105,6 +124,13 @@ Their timing is that of the change stage after its repair, their overflow
 counts the edges of the incremental global route that ended over their
 adjusted capacity (with free tracks), and their area that of run 17 with the
 change.
+
+Rows 19a to 22 are layouts of release 1.2 (records ``run19.rst`` and
+``run21.rst``). Run 19a built the 1.1 RTL with the unchanged 1.1 flow of
+commit f624b6a, and runs 19b, 20 and 22 ran in scratch checkouts of the
+commits that their records name. Their timing is that of the ECO stage
+with the router's extraction, or of global route where the run stopped
+there.
 
 2. Lane count
 =============
