@@ -2,16 +2,16 @@ name,figure,value
 acanthus_tlp,bench_accepted_bytes_per_ns,63.93
 acanthus_tlp,bench_empty_store_latency_cycles,9
 acanthus_tlp,bench_link_backlog_max_dws,16
-acanthus_tlp,cell_area_um2,9310.09
+acanthus_tlp,cell_area_um2,9169.54
 acanthus_tlp,core_area_um2,22947.3
 acanthus_tlp,die_area_um2,23562.9
 acanthus_tlp,excepted_endpoints,70
 acanthus_tlp,exceptions,12
-acanthus_tlp,hold_slack_ns,0.006709
+acanthus_tlp,hold_slack_ns,0.007687
 acanthus_tlp,max_delays_ns,6
 acanthus_tlp,period_ns,1
-acanthus_tlp,power_mw,78.6272
-acanthus_tlp,setup_slack_ns,0.026414
-acanthus_tlp,synth_cells,47742
-acanthus_tlp,timed_endpoints,53605
-acanthus_tlp,wire_length_um,686725
+acanthus_tlp,power_mw,78.5953
+acanthus_tlp,setup_slack_ns,0.015021
+acanthus_tlp,synth_cells,47876
+acanthus_tlp,timed_endpoints,53609
+acanthus_tlp,wire_length_um,696329
