@@ -182,37 +182,38 @@ flow and its checks.
    ====  ======================================  ========  ============================================  ==========================
    ID    Failing case                            Severity  Fix                                           Covered by
    ====  ======================================  ========  ============================================  ==========================
-   S1    The spare flops are SDFH cells, so the  serious   Every spare is named ``spare_*``. The        ``make checks``, ``make
-         floorplan check counts 80 unchained               stitch, the restitch and the floorplan       spares`` and its broken
-         scan flops, and the stitch takes a                check leave them out, the spare check fails   case (a spare flop on a
-         spare on ``clk`` into a chain                     a spare on any chain net, and the            chain net)
-                                                           constraint check accepts unclocked pins
-                                                           only where all are spare flop clocks
-   S2    A plain grid of 5 by 7 leaves 7,400     serious   Columns at a pitch of 28.296 um stand on the  spare check on the placed
-         placed cells more than 15 um from any             middle and east strips, rows every 27 um,     and final layouts (worst
-         group, since the middle and east                  a blocked point moves to the nearest free     14.5 um), broken case
-         strips are narrow and a column falls              spot, and the centre is measured after        with a group moved
+   P1    The spare flops are SDFH cells, so the  serious   Every spare is named ``spare_*``. The         ``make checks``, ``make
+         floorplan check counts 80 unchained               stitch, the restitch and the floorplan check  spares`` and its broken
+         scan flops, and the stitch takes a                leave them out, the spare check fails a       case (a spare flop on a
+         spare on ``clk`` into a chain                     spare on any chain net, and the constraint    chain net)
+                                                           check accepts unclocked pins only where all
+                                                           are spare flop clocks
+   P2    A plain grid of 5 by 7 leaves 7,400     serious   Columns at a pitch of 28.296 um stand on the  spare check on the placed
+         placed cells more than 15 um from any             middle and east strips, rows every 27 um, a   and final layouts (worst
+         group, since the middle and east                  blocked point moves to the nearest free       14.5 um), broken case with
+         strips are narrow and a column falls              spot, and the centre is measured after        a group moved
          on the header pair                                legalization
-   S3    Leaves taken in order of place leave    minor     Each stripe takes whole leaves, and a chain   ``make scan-hops`` (559
-         about 1,000 hops across leaves, which             is walked as a shortest path that charges     hops across leaves),
-         diverge high in the tree and need                 each tree level between two leaves, so that   hold cells by pin on the
-         about 700 hold cells                              sibling leaves follow each other              final layout (run 19)
-   S4    The west input registers explain only   minor     Hold repair pads only ends that miss its      run 19 (variants A and
-         55% of the hold cells on D pins, and              margin (2,490 cells on D pins fell to 616),   B), the record of the
-         moving them earlier takes hold from               and the input registers' clock offset is      input register clocks
-         the registers behind them                         measured before any change is kept
-   S5    The reference build's write-clock       remark    Recorded against the reference build, not     run 19 record
-         branch ends 12.5 ps late, so the                  the 1.1 figures. With the repair confined
-         register-file write pins take 308                 to missed ends these pins need none
-         hold cells, not 176
-   S6    The scan shift simulation checks        minor     ``scripts/scan_hops.py`` walks every hop of   ``make signoff-own``,
+   P3    Leaves taken in order of place leave    minor     Each stripe takes whole leaves, and a chain   ``make scan-hops`` (563
+         about 1,000 hops across leaves, which             is walked as a shortest path that charges     hops across leaves in run
+         diverge high in the tree and need                 each tree level between two leaves, so that   21), hold cells by pin on
+         about 700 hold cells                              sibling leaves follow each other              the final layout
+   P4    The west input registers explain only   minor     Hold repair pads only ends that miss its      runs 19 and 19b, and
+         55% of the hold cells on D pins, and              margin (2,490 cells on D pins fell to 616).   ``7_input_clock.rpt`` of
+         moving them earlier takes hold from               The input registers' arrivals are reported,   the clock-tree stage
+         the registers behind them                         and no early branch is built, since one
+                                                           moved the cells to the next stage
+   P5    The reference build's write-clock       remark    Recorded against the reference build, not     run 19 record
+         branch ends 12.5 ps late, so the                  the 1.1 figures. With the repair confined to
+         register-file write pins take 308 hold            missed ends these pins need none
+         cells, not 176
+   P6    The scan shift simulation checks        minor     ``scripts/scan_hops.py`` walks every hop of   ``make signoff-own``,
          lengths and polarity only, so a stale             the final layout against the written order    ``make scan-hops-case``
          order file would pass                                                                           (two lines swapped)
-   S7    The restitch must still not end a       remark    The restitch ends no chain on a ``.meta``     floorplan check on the
+   P7    The restitch must still not end a       remark    The restitch ends no chain on a ``.meta``     floorplan check on the
          chain on a synchronizer's first stage             flop, as the stitch does                      final layout
-   S8    The area goal holds only if the hold    remark    None needed beyond the goal itself            sign-off goals
+   P8    The area goal holds only if the hold    remark    None needed beyond the goal itself            sign-off goals
          cells fall by about 2,000, since the
          spares add 84.6 um2
-   S9    A correlation that would lower the      remark    The ECO stage keeps its 10 ps hold margin,    sign-off hold slack
+   P9    A correlation that would lower the      remark    The ECO stage keeps its 10 ps hold margin,    sign-off hold slack
          ECO's hold margin is not defined                  so no correlation is claimed
    ====  ======================================  ========  ============================================  ==========================

@@ -272,7 +272,7 @@ because its output would still change in functional mode and differ from
 the RTL.
 
 6.1 Restitch by clock leaf
--------------------------
+--------------------------
 
 Once the clock trees are built, the chains are stitched again so that each
 hop runs between flops of one clock leaf. A hop between two leaves sees the

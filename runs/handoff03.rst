@@ -11,6 +11,8 @@ Hand-off run 3: views of release 1.2
 
 ``make handoff`` wrote the release 1.2 hand-off set from the routed block of
 run 21, and ``make handoff-checks`` compared each view once with that block.
+29 of its 30 checks passed. The timing model of the slow corner failed on
+eight output arcs (section 3).
 The release 1.1 set was built from commit 69f0477 (``make finish`` and
 ``make eco-handoff`` there, in a checkout of its own), whose rebuilt final
 DEFs have the checksums of run 17 (d312f7d0...) and run 18 (27d67c6d...).
@@ -63,7 +65,43 @@ different register now stands at the mean arrival of each clock.
    Monitor views                    project's views         equal byte for byte
    ===============================  ======================  ======================
 
-3. Not checked
+3. Timing model at the slow corner
+==================================
+
+The model check times 76 sampled port arcs through the model in a one-cell
+wrapper and in the flat routed netlist, and allows 3 ps of optimism and 25 ps
+of pessimism. At the slow corner eight output arcs are 4.6 to 5.6 ps
+optimistic in the model. Every one of them starts at the core reset
+synchronizer's second flop, which gates the valid and ready outputs during
+reset. The fast corner passed (largest difference -4.8 ps, ``host_hdr_ready``
+setup). In release 1.1 the check passed on all 76 arcs (hand-off run 2). Which
+register started the worst path of these ports there was not looked up, and
+the cause inside the model was not found, so the check stays failed, and a chip that times these outputs
+against release 1.2's model must leave 6 ps of margin on them.
+
+.. code-block:: text
+
+   FAIL model_ss: 8 mismatches, first ['dl_ready max: +131.6 ps in the model, +126.3 ps flat',
+        'host_hdr_valid[0] max: +119.5 ps in the model, +113.9 ps flat', ...]; 76 arcs judged,
+        limits 3.0 ps optimistic and 25.0 ps pessimistic, largest difference -8.8 ps at cfg_rsp_ready hold
+   handoff-checks: 29 passed, 1 failed
+
+.. table:: Output arcs of the slow-corner model over the limit
+
+   ====================  ============  =============  ============
+   Port                  Flat (ps)     Model (ps)     Optimism
+   ====================  ============  =============  ============
+   dl_ready              +126.3        +131.6         5.4 ps
+   host_hdr_valid[0]     +113.9        +119.5         5.6 ps
+   host_hdr_valid[3]     +109.9        +114.5         4.6 ps
+   host_rd_ready         +85.4         +90.4          5.0 ps
+   host_rd_valid         +98.4         +104.0         5.6 ps
+   host_free_ready       +130.5        +135.3         4.7 ps
+   cfg_cmd_ready         +118.0        +123.1         5.1 ps
+   cfg_rsp_valid         +127.9        +133.4         5.4 ps
+   ====================  ============  =============  ============
+
+4. Not checked
 ==============
 
 * The comparison lists the largest difference of each kind and counts the

@@ -2,9 +2,9 @@
 .. run21.rst  Runs 20 to 22, the layout of release 1.2
 .. ---------------------------------------------------------------------------
 
-=======================================
+========================================
 Runs 20 to 22: the layout of release 1.2
-=======================================
+========================================
 
 1. Result
 =========
