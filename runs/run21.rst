@@ -37,7 +37,7 @@ Sign-off run 12 failed ``rst_n``, which met the reset synchronizer's flops
 with no buffer. Placement had not buffered it, the clock-tree stage inserted
 a buffer, and the setup repair after the tree took it out again (397
 buffers removed in that repair). The stage now marks the buffers that it
-inserts at ports as not to be touched. Run 20 (commit 06e719d), with that fix alone, stopped
+inserts at ports as not to be touched. Run 20 (commit dacae45), with that fix alone, stopped
 at global route with setup 22.8 ps short on a read address of the header
 store from ``host_hdr_ready``, the floor of the stage being 20 ps.
 

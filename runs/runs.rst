@@ -110,9 +110,15 @@ and macros.
    22   ECO and GDS        +11.9     0.0        +10.0     0         0      14,504       hold repair keeps 5 ps of
                                                                                         setup at every stage: same
                                                                                         DEF as run 21
+   S14  sign-off, run 21   +15.0     0.0        +7.7      0         0      14,504       working build of 8636995,
+                                                                                        figures recorded
+   S15  sign-off, clean    +15.0     0.0        +7.7      0         0      14,504       SIGNOFF PASS from a clean
+                                                                                        checkout of 8964fbc
+   S16  release, S15       +15.0     0.0        +7.7      0         0      14,504       release 1.2: SIGNOFF PASS
+                                                                                        under --release, nothing open
    ===  =================  ========  =========  ========  ========  =====  ===========  ===============================
 
-Rows S1 to S13 are whole sign-off runs, whose timing is the sign-off
+Rows S1 to S16 are whole sign-off runs, whose timing is the sign-off
 command's own, with extracted parasitics and propagated clocks, and whose DRC
 column counts the router's violations in the routed layout. Their records
 are ``signoff01.rst`` to ``signoff06.rst``, ``release01.rst`` and
