@@ -106,6 +106,10 @@ $(FLOW_DIR)/5_gplace.odb: $(FLOW_DIR)/5_gplace.inputs
 $(FLOW_DIR)/6_dplace.odb: $(FLOW_DIR)/6_dplace.inputs
 	STAGE_INPUT=$(FLOW_DIR)/5_gplace.odb $(PNR_RUN) flow/detail_place.tcl 2>&1 | tee $(FLOW_DIR)/logs/6_dplace.log
 
+# The placement stage writes its DEF beside the database
+$(FLOW_DIR)/6_dplace.def: $(FLOW_DIR)/6_dplace.odb
+	@test -f $@
+
 $(FLOW_DIR)/6_dplace.png: $(FLOW_DIR)/6_dplace.odb scripts/picture.tcl
 	PICTURE_DEF=$(FLOW_DIR)/6_dplace.def PICTURE_PNG=$@ $(PICTURE_RUN) scripts/picture.tcl 2>&1 | tee $(FLOW_DIR)/logs/6_picture.log
 
@@ -197,7 +201,13 @@ ci-function: kit-views
 ci-early: $(FLOW_DIR)/6_dplace.def kit-views
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/6_dplace.def -j $(SIGNOFF_CORES) --out build/signoff/ci-early
 
-ci: ci-function bench-lanes ci-flow check-cases spares spares-case verif xcheck-placed verif-cases ci-early
+# The layout checks run in order, beside the function checks and the benches
+# at other lane counts, which share nothing with them but the kit views
+.PHONY: ci-layout
+ci-layout: kit-views
+	$(MAKE) -j1 ci-flow check-cases spares spares-case verif xcheck-placed verif-cases ci-early
+
+ci: ci-function bench-lanes ci-layout
 
 # =============================================================================
 # Sign-off
