@@ -115,7 +115,8 @@ The change of release 1.1 (specification section 12) and its method on the
 1.0 layout were read by a reviewer who had no part in either, before the
 testbench and the layout change were written. The findings below were taken
 into the specification, the testbench or the change stage, apart from the
-parts that the last column marks as not taken.
+parts that the last column marks as not taken. The ``eco-*`` make targets that
+the table names are those of commit 69f0477, which rebuilds release 1.1.
 
 .. table:: Findings on release 1.1
 
