@@ -395,7 +395,10 @@ other view is new (hand-off record 3).
                                    was 30.3 fF, and the SDC port delays move by 1.5 to 8.7 ps
    Output arcs from reset          the slow-corner model is 4.6 to 5.6 ps optimistic on the
                                    valid and ready outputs, whose worst path starts at the core
-                                   reset synchronizer (hand-off record 3): leave 6 ps on them
+                                   reset synchronizer (hand-off records 3 and 4), because the
+                                   model's timer gives a constant test_mode input of a NAND2 on
+                                   those paths a faster transition than sign-off's timer: leave
+                                   6 ps on them
    Test                            load the new scan order; the chain ports and lengths are kept,
                                    the order of the flops is not
    Metal-only changes              possible from this release on, with the spares of section 9

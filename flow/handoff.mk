@@ -141,6 +141,21 @@ handoff-check-model:
 	done; \
 	exit $$status
 
+# The worst paths to three of the outputs that the slow-corner model check
+# found optimistic, in the router's timer (which writes the model) and in
+# sign-off's timer, with the slews at the gate where the two part
+HANDOFF_GATE ?= _049164_
+.PHONY: handoff-paths
+handoff-paths: $(HANDOFF_DIR)/acanthus_tlp.sha256
+	@mkdir -p $(HANDOFF_CHECKS)/logs
+	HANDOFF_NETLIST=$(HANDOFF_DIR)/acanthus_tlp.v HANDOFF_SPEF=$(HANDOFF_DIR)/acanthus_tlp_ss.spef \
+	HANDOFF_SDC=$(HANDOFF_DIR)/acanthus_tlp_func_ss.sdc HANDOFF_GATE=$(HANDOFF_GATE) FLOW_THREADS=2 \
+	    $(PNR_RUN) scripts/handoff_model_paths.tcl > $(HANDOFF_CHECKS)/logs/paths_router.log 2>&1
+	HANDOFF_NETLIST=$(HANDOFF_DIR)/acanthus_tlp.v HANDOFF_SPEF=$(HANDOFF_DIR)/acanthus_tlp_ss.spef \
+	HANDOFF_SDC=$(HANDOFF_DIR)/acanthus_tlp_func_ss.sdc HANDOFF_GATE=$(HANDOFF_GATE) FLOW_THREADS=2 \
+	    $(TIMER_RUN) scripts/handoff_model_paths.tcl > $(HANDOFF_CHECKS)/logs/paths_timer.log 2>&1
+	grep -h "slack\|^handoff_model_paths" $(HANDOFF_CHECKS)/logs/paths_router.log $(HANDOFF_CHECKS)/logs/paths_timer.log
+
 # Abstract read into an empty floorplan and placed, against the netlist's
 # ports, the routed DEF's die and straps and the GDS's bounding box
 handoff-check-abstract:

@@ -116,13 +116,16 @@ and macros.
                                                                                         checkout of 8964fbc
    S16  release, S15       +15.0     0.0        +7.7      0         0      14,504       release 1.2: SIGNOFF PASS
                                                                                         under --release, nothing open
+   S17  sign-off, clean    +15.0     0.0        +7.7      0         0      14,504       SIGNOFF PASS with version
+                                                                                        1.6d on a new machine, same
+                                                                                        GDS as run 21
    ===  =================  ========  =========  ========  ========  =====  ===========  ===============================
 
-Rows S1 to S16 are whole sign-off runs, whose timing is the sign-off
+Rows S1 to S17 are whole sign-off runs, whose timing is the sign-off
 command's own, with extracted parasitics and propagated clocks, and whose DRC
 column counts the router's violations in the routed layout. Their records
-are ``signoff01.rst`` to ``signoff06.rst``, ``release01.rst`` and
-``release02.rst``. Rows 11 to
+are ``signoff01.rst`` to ``signoff06.rst``, ``release01.rst``, ``release02.rst`` and
+``handoff04.rst`` (S17). Rows 11 to
 17 and S4 to S6 were made in scratch copies of the working tree, S7, S8 and
 S10 from clean checkouts of the commits that their records name. Rows 18a
 to 18 change the routed layout of run 17 (release 1.1, record ``run18.rst``).
