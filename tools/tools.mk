@@ -8,6 +8,7 @@ PICTURE_TOOL := QT_QPA_PLATFORM=offscreen openroad
 
 # Synthesis reads tools/synth.tcl; placement stages run one Tcl script each
 SYNTH_RUN = $(SYNTH_TOOL) tools/synth.tcl
+SPARE_MAP_RUN = $(SYNTH_TOOL) tools/spare_map.tcl
 PNR_RUN   = $(PNR_TOOL) -no_init -exit
 PICTURE_RUN = $(PICTURE_TOOL) -no_init -exit
 
