@@ -177,6 +177,7 @@ spares-case: $(FLOW_DIR)/6_dplace.odb
 
 -include flow/backend.mk
 -include verif.mk
+-include eco/eco.mk
 
 # =============================================================================
 # Continuous integration

@@ -1,0 +1,2 @@
+- +test=dmwr
++test=control_bits

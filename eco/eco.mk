@@ -1,0 +1,142 @@
+# -----------------------------------------------------------------------------
+# eco.mk  Release 1.3 change on the release 1.2 layout
+# -----------------------------------------------------------------------------
+
+ECO_NAME    ?= be_order
+ECO_DIR     ?= build/eco/$(ECO_NAME)
+ECO_SRC     := $(ECO_DIR)/src
+ECO_PATCHES := $(sort $(wildcard eco/$(ECO_NAME)/*.patch))
+ECO_RUNS    := eco/$(ECO_NAME)/runs.txt
+
+ECO_RTL_FILES = $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(RTL_FILES))
+
+.PHONY: eco-src
+
+# =============================================================================
+# Patched sources
+# =============================================================================
+
+# The frozen files are copied and patched, never edited in place
+eco-src: $(ECO_DIR)/design.json
+
+$(ECO_DIR)/design.json: $(ECO_PATCHES) $(ECO_RUNS) eco/design_json.py design.json $(wildcard rtl/*.sv tb/*.sv)
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp -r rtl tb $(ECO_SRC)/
+	for patch in $(ECO_PATCHES); do patch -p1 -s -d $(ECO_SRC) --no-backup-if-mismatch < $$patch; done
+	python3 eco/design_json.py $(ECO_SRC) $(ECO_RUNS) $@
+
+# =============================================================================
+# Synthesis of the patched RTL
+# =============================================================================
+
+# The 1.2 script and settings, on the patched copy
+$(ECO_DIR)/1_synth.v: $(ECO_DIR)/design.json tools/synth.tcl $(FLOW_SDC) $(CELL_LIBS_SLOW) $(MACRO_LIBS_SLOW)
+	@mkdir -p $(ECO_DIR)/logs
+	RTL_FILES="$(ECO_RTL_FILES)" SYNTH_DIR=$(ECO_DIR) SYNTH_NETLIST=$@.tmp $(SYNTH_RUN) 2>&1 \
+	    | tee $(ECO_DIR)/logs/1_synth.log
+	mv $@.tmp $@
+
+eco-synth: $(ECO_DIR)/1_synth.v
+
+# =============================================================================
+# Edit derivation on the release database
+# =============================================================================
+
+ECO_START   ?= $(BACKEND_DIR)/11_final.odb
+ECO_CHAINS  ?= $(BACKEND_DIR)/scan_chains.txt
+ECO_VIEWS   := $(CELL_LEFS) $(MACRO_LEFS) $(CELL_LIBS_SLOW) $(MACRO_LIBS_SLOW)
+ECO_DERIVE   = python3 eco/derive_spares.py
+ECO_POINTS  := eco/$(ECO_NAME)/changed_points.txt
+
+.PHONY: eco-cone eco-patch
+
+eco-cone:  $(ECO_DIR)/region.v
+eco-patch: $(ECO_DIR)/patch.tcl
+
+$(ECO_DIR)/%.inputs: FORCE
+	@mkdir -p $(ECO_DIR)/logs
+	@scripts/stamp.sh $@ $(ECO_INPUTS_$*)
+
+ECO_INPUTS_start  = tools/verif_netlists.tcl $(ECO_START)
+ECO_INPUTS_region = eco/derive_spares.py eco/netlist.py $(ECO_POINTS) $(ECO_DIR)/start.v $(ECO_DIR)/1_synth.v $(ECO_VIEWS)
+
+$(ECO_DIR)/start.inputs:  $(ECO_START)
+$(ECO_DIR)/region.inputs: $(ECO_DIR)/start.v $(ECO_DIR)/1_synth.v
+
+# The release netlist as the database holds it
+$(ECO_DIR)/start.v: $(ECO_DIR)/start.inputs
+	NETLIST_DB=$(ECO_START) NETLIST_SCAN=$@ NETLIST_EQUIV=$(ECO_DIR)/start_equiv.v \
+	    $(PNR_RUN) tools/verif_netlists.tcl > $(ECO_DIR)/logs/start.log 2>&1
+
+# The new cones down to nets of the release layout
+$(ECO_DIR)/region.v: $(ECO_DIR)/region.inputs
+	$(ECO_DERIVE) cone $(ECO_DIR)/start.v $(ECO_DIR)/1_synth.v "$(CELL_LEFS) $(MACRO_LEFS)" \
+	    "$(CELL_LIBS_SLOW) $(MACRO_LIBS_SLOW)" $(ECO_POINTS) $(ECO_DIR) 2>&1 | tee $(ECO_DIR)/logs/region.log
+	test -s $@
+
+# The change's logic on the one- and two-input spare types that the layout holds, found by
+# query. Every spare type can stand in for them with tie levels, while an AND-OR
+# gate has one spare a group.
+ECO_SPARE_LIBS = $(filter %_RVT_SS_nldm_211120.lib.gz %_RVT_SS_nldm_220122.lib.gz,$(CELL_LIBS_SLOW))
+ECO_INPUTS_region_mapped = tools/spare_map.tcl $(ECO_DIR)/region.v $(ECO_DIR)/region.sdc $(BACKEND_DIR)/11_final.def \
+                           $(ECO_SPARE_LIBS)
+
+$(ECO_DIR)/region_mapped.inputs: $(ECO_DIR)/region.v $(ECO_DIR)/region.sdc
+
+$(ECO_DIR)/region_mapped.v: $(ECO_DIR)/region_mapped.inputs
+	SPARE_MASTERS="$$(sed -n 's/^ *- spare_[^ ]* \([A-Za-z0-9_]*\) .*/\1/p' $(BACKEND_DIR)/11_final.def \
+	        | grep -v '^TIE\|^SDF' | sort -u)" \
+	    SPARE_LIBS="$(ECO_SPARE_LIBS)" SPARE_REGION=$(ECO_DIR)/region.v SPARE_SDC=$(ECO_DIR)/region.sdc SPARE_DIR=$(ECO_DIR) SPARE_NETLIST=$@.tmp \
+	    $(SPARE_MAP_RUN) > $(ECO_DIR)/logs/region_mapped.log 2>&1
+	mv $@.tmp $@
+
+# Setup and hold slack of the rewired pins before the change
+ECO_SPEF ?= $(BACKEND_DIR)/10_eco.spef
+ECO_INPUTS_slacks = eco/slacks.tcl $(ECO_START) $(ECO_SPEF) $(ECO_DIR)/sinks.txt $(FLOW_SDC) $(SHIFT_SDC)
+
+$(ECO_DIR)/slacks.inputs: $(ECO_DIR)/region.v
+
+$(ECO_DIR)/slacks.tsv: $(ECO_DIR)/slacks.inputs
+	STAGE_INPUT=$(ECO_START) ECO_SPEF=$(ECO_SPEF) ECO_SINKS=$(ECO_DIR)/sinks.txt ECO_SLACKS=$@.tmp \
+	    ECO_TAPS=$(ECO_DIR)/taps.txt ECO_ARRIVALS=$(ECO_DIR)/arrivals.tsv \
+	    $(PNR_RUN) eco/slacks.tcl > $(ECO_DIR)/logs/slacks.log 2>&1
+	mv $@.tmp $@
+
+# The module's ports timed as the layout times the nets they stand for
+$(ECO_DIR)/region.sdc: $(ECO_DIR)/slacks.tsv eco/derive_spares.py
+	$(ECO_DERIVE) constraints $(ECO_DIR) 1000
+
+# Each gate on a free spare, and the edits checked by simulation
+ECO_INPUTS_patch = eco/derive_spares.py eco/netlist.py $(ECO_DIR)/start.v $(ECO_DIR)/1_synth.v \
+                   $(ECO_DIR)/region.v $(ECO_DIR)/region_mapped.v $(ECO_DIR)/slacks.tsv $(BACKEND_DIR)/11_final.def $(ECO_VIEWS)
+
+$(ECO_DIR)/patch.inputs: $(ECO_DIR)/region_mapped.v $(ECO_DIR)/slacks.tsv
+
+$(ECO_DIR)/patch.tcl: $(ECO_DIR)/patch.inputs
+	$(ECO_DERIVE) assign $(ECO_DIR)/start.v $(ECO_DIR)/1_synth.v "$(CELL_LEFS) $(MACRO_LEFS)" \
+	    "$(CELL_LIBS_SLOW) $(MACRO_LIBS_SLOW)" $(BACKEND_DIR)/11_final.def $(ECO_DIR)/slacks.tsv $(ECO_DIR) \
+	    2>&1 | tee $(ECO_DIR)/logs/patch.log
+	test $(ECO_DIR)/patch.tcl -nt $(ECO_DIR)/patch.inputs
+
+# =============================================================================
+# Edits, routing and final layout
+# =============================================================================
+
+.PHONY: eco-route eco-finish
+eco-route:  $(ECO_DIR)/10_eco.odb
+eco-finish: $(ECO_DIR)/11_final.gds
+
+ECO_ENV = ECO_DIR=$(ECO_DIR) ECO_PATCH=$(ECO_DIR)/patch.tcl SCAN_CHAINS=$(ECO_CHAINS)
+
+ECO_INPUTS_10_eco   = eco/apply.tcl $(BACKEND_COMMON) $(ECO_START) $(ECO_CHAINS) $(ECO_DIR)/patch.tcl FLOW_THREADS=$(FLOW_THREADS)
+ECO_INPUTS_11_final = eco/finish.tcl flow/merge_gds.py $(STAGE_COMMON) $(CELL_GDS) $(ECO_DIR)/10_eco.odb
+
+$(ECO_DIR)/10_eco.inputs:   $(ECO_DIR)/patch.tcl
+$(ECO_DIR)/11_final.inputs: $(ECO_DIR)/10_eco.odb
+
+$(ECO_DIR)/10_eco.odb: $(ECO_DIR)/10_eco.inputs
+	$(ECO_ENV) STAGE_INPUT=$(ECO_START) $(PNR_RUN) eco/apply.tcl 2>&1 | tee $(ECO_DIR)/logs/10_eco.log
+
+$(ECO_DIR)/11_final.gds: $(ECO_DIR)/11_final.inputs
+	$(ECO_ENV) STAGE_INPUT=$(ECO_DIR)/10_eco.odb $(PNR_RUN) eco/finish.tcl 2>&1 | tee $(ECO_DIR)/logs/11_final.log
