@@ -15,7 +15,7 @@ The equivalence proof of the final netlist, not this simulation, is what
 shows the edits right.
 
 usage: derive_spares.py cone OLD.v NEW.v LEFS LIBS EXPECTED OUT_DIR
-       derive_spares.py constraints OUT_DIR PERIOD_PS
+       derive_spares.py constraints OUT_DIR PERIOD_PS WIRE_ALLOWANCE_PS
        derive_spares.py assign OLD.v NEW.v LEFS LIBS OLD.def SLACKS OUT_DIR
 """
 import hashlib
@@ -348,8 +348,9 @@ def read_table(path):
 def constraints(argv):
     """Input delays at the earliest candidate's arrival and output delays from
     the sinks' required times, so that the mapping puts late inputs last."""
-    (out_dir, period) = argv
+    (out_dir, period, allowance) = argv
     period = float(period)
+    allowance = float(allowance)
     with open(os.path.join(out_dir, "region.json")) as handle:
         region = json.load(handle)
     arrivals = read_table(os.path.join(out_dir, "arrivals.tsv"))
@@ -373,7 +374,8 @@ def constraints(argv):
                 required = float(arrivals["@registers"][1])
             else:
                 required = min(float(slacks[f"{name}/{pin}"][2]) for name, pin, _ in item["sinks"])
-            out.write(f"set_output_delay -clock virtual {period - required:.0f} [get_ports {port}]\n")
+            # The wires to and from the spares come on top of the gates
+            out.write(f"set_output_delay -clock virtual {period - required + allowance:.0f} [get_ports {port}]\n")
 
 
 # =============================================================================
@@ -660,6 +662,7 @@ def assign(argv):
     # Nets of the mapped module as gates and fixed places, weighted by the
     # criticality of the gates on them
     nets = []
+    net_index = {}
     port_sinks = defaultdict(list)
     for port, item in region["outputs"].items():
         if "register" in item:
@@ -681,6 +684,7 @@ def assign(argv):
             continue
         worst = min(critical[name] for name in gate_terms)
         weight = 1.0 + max(0.0, 0.15 - worst) * 100.0
+        net_index[net] = len(nets)
         nets.append((weight, terms))
     nets_of = defaultdict(list)
     for index, (_, terms) in enumerate(nets):
@@ -738,6 +742,104 @@ def assign(argv):
                         place[other] = position(spare)
         if gained == 0:
             break
+    # Timing-driven moves and swaps. A gate's delay grows with the wire that
+    # it drives and a tap's with the distance from its driver; the pins'
+    # required times are those of the release layout.
+    required_at = {pin: float(row[2]) for pin, row in read_table(slacks_path).items()}
+
+    def unassign(net):
+        while mapped.driver.get(net, ("", ""))[0] == "assign":
+            net = mapped.driver[net][1]
+        return net
+
+    order_gates = sorted(mapped.netlist.instances, key=lambda name: max(
+        arrive(net) for net in mapped.outputs_of[name].values()))
+    gate_inputs = {name: [unassign(net) for net in mapped.inputs_of[name].values()] for name in order_gates}
+    gate_output = {name: next(iter(mapped.outputs_of[name].values())) for name in order_gates}
+    driver_gate = {net: name for name, net in gate_output.items()}
+    checks = []
+    for port, item in region["outputs"].items():
+        net = output_drivers[port]
+        if net not in driver_gate:
+            continue
+        if "register" in item:
+            checks.append((driver_gate[net], 1000.0 - delays.get(port, ("output", 0.0))[1],
+                           ("gate", item["register"])))
+        else:
+            for sink in item["sinks"]:
+                checks.append((driver_gate[net], required_at[f"{sink[0]}/{sink[1]}"], ("place", position(sink[0]))))
+
+    def span(a, b):
+        return (abs(a[0] - b[0]) + abs(a[1] - b[1])) / 1000.0
+
+    def timing():
+        arrival_of = {}
+        for name in order_gates:
+            latest = 0.0
+            for net in gate_inputs[name]:
+                if net in driver_gate:
+                    latest = max(latest, arrival_of[driver_gate[net]])
+                elif net in port_register:
+                    latest = max(latest, delays[net][1] + 2.0 * span(place[port_register[net]], place[name]))
+                elif net in region["inputs"]:
+                    source = endpoint(net)
+                    wire = 2.0 * span(source[1], place[name]) if source else 0.0
+                    latest = max(latest, delays.get(net, ("input", 0.0))[1] + wire)
+            index = net_index.get(gate_output[name])
+            wire = net_cost(index) / nets[index][0] / 1000.0 if index is not None else 0.0
+            arrival_of[name] = latest + 20.0 + 3.0 * wire
+        worst, total, soft = 1e9, 0.0, 0.0
+        for name, need, _ in checks:
+            slack = need - arrival_of[name]
+            worst = min(worst, slack)
+            total += max(0.0, -slack)
+            soft += max(0.0, 40.0 - slack)
+        return worst, total, soft
+
+    def timing_cost():
+        worst, total, soft = timing()
+        return 10.0 * total + soft + 0.02 * sum(net_cost(index) / nets[index][0] for index in range(len(nets))) / 1000.0
+
+    cost = timing_cost()
+    print(f"derive_spares: estimated worst slack {timing()[0]:.0f} ps before the timing-driven moves")
+    for _ in range(6):
+        improved = False
+        for name in sorted(gates):
+            kinds = set(spare_types(name))
+            x, y = place[name]
+            pool = [spare for kind in kinds for spare in free[kind]]
+            pool += [chosen[other] for other in gates if other != name and spare_master(chosen[other]) in kinds]
+            pool = sorted(pool, key=lambda spare: abs(position(spare)[0] - x) + abs(position(spare)[1] - y))[:16]
+            for spare in pool:
+                other = holder.get(spare)
+                if other == name or (other is None and spare not in free[spare_master(spare)]):
+                    continue
+                if other and spare_master(chosen[name]) not in spare_types(other):
+                    continue
+                mine = chosen[name]
+                place[name] = position(spare)
+                if other:
+                    place[other] = position(mine)
+                trial = timing_cost()
+                if trial < cost - 0.01:
+                    cost = trial
+                    improved = True
+                    chosen[name] = spare
+                    holder[spare] = name
+                    if other:
+                        chosen[other] = mine
+                        holder[mine] = other
+                    else:
+                        del holder[mine]
+                        free[spare_master(spare)].remove(spare)
+                        free[spare_master(mine)].append(mine)
+                else:
+                    place[name] = position(mine)
+                    if other:
+                        place[other] = position(spare)
+        if not improved:
+            break
+    print(f"derive_spares: estimated worst slack {timing()[0]:.0f} ps after the timing-driven moves")
     wire = sum(net_cost(index) / nets[index][0] for index in range(len(nets)))
     print(f"derive_spares: {wire / 1000.0:.0f} um of region wire by half perimeter")
     used = defaultdict(list)
@@ -902,7 +1004,7 @@ def assign(argv):
 
 
 if __name__ == "__main__":
-    stages = {"cone": (cone, 6), "constraints": (constraints, 2), "assign": (assign, 7)}
+    stages = {"cone": (cone, 6), "constraints": (constraints, 3), "assign": (assign, 7)}
     if len(sys.argv) < 2 or sys.argv[1] not in stages or len(sys.argv) != stages[sys.argv[1]][1] + 2:
         sys.exit(__doc__)
     stages[sys.argv[1]][0](sys.argv[2:])

@@ -105,7 +105,7 @@ $(ECO_DIR)/slacks.tsv: $(ECO_DIR)/slacks.inputs
 
 # The module's ports timed as the layout times the nets they stand for
 $(ECO_DIR)/region.sdc: $(ECO_DIR)/slacks.tsv eco/derive_spares.py
-	$(ECO_DERIVE) constraints $(ECO_DIR) 1000
+	$(ECO_DERIVE) constraints $(ECO_DIR) 1000 150
 
 # Each gate on a free spare, and the edits checked by simulation
 ECO_INPUTS_patch = eco/derive_spares.py eco/netlist.py $(ECO_DIR)/start.v $(ECO_DIR)/1_synth.v \
