@@ -175,8 +175,9 @@ ignore writes.
    =======  =================  ====  ===========  ==============================================
    Address  Name               Type  Reset        Content
    =======  =================  ====  ===========  ==============================================
-   0x00     ID                 RO    0x41430101   block identifier and version
-   0x01     CONTROL            RW    0x00000001   bit 0 receive enable, bit 1 DMWr enable
+   0x00     ID                 RO    0x41430103   block identifier and version
+   0x01     CONTROL            RW    0x00000001   bit 0 receive enable, bit 1 DMWr enable,
+                                                  bit 2 byte-enable order check
    0x02     MAX_PAYLOAD        RW    0x00000000   bits 2:0 maximum payload size code
    0x03     PASID_BASE         RW    0x00000000   bits 19:6 PASID base
    0x04     PASID_ENABLE_LOW   RW    0x00000000   PASID enable set, bits 31:0
@@ -201,7 +202,8 @@ any value. The malformed and unsupported counters count every tagged TLP, up to
 ``LANES`` in a cycle.
 
 ``ID`` bits 31:16 hold "AC" in ASCII, bits 15:8 the major and bits 7:0 the
-minor version. Its value of 0x41430101 is version 1.1.
+minor version. Its value of 0x41430103 is version 1.3. Release 1.1 and the
+new layout of release 1.2 read 0x41430101, and release 1.0 reads 0x41430100.
 
 ``CONTROL`` bit 1 selects how Deferrable Memory Writes (Type 0x5B and 0x7B)
 are judged. At 0 (reset) a DMWr is a reserved type, tagged unsupported with
@@ -211,6 +213,18 @@ rules). With the bit at 0 every TLP gets the tag that version 1.0
 (``ID`` 0x41430100) gives it. Version 1.0 has no bit 1 and ignores writes to
 it, so host software that writes ``CONTROL`` with bit 1 set, without a
 read-modify-write, enables DMWr in this version.
+
+``CONTROL`` bit 2 enables the optional byte-enable order rule (malformed
+reason 7, *acanthus-tlp specification*, Section 4). At 0 (reset) every TLP
+gets the tag that release 1.2 gives it. At 1 a memory request (MRd, MWr, and
+a DMWr while bit 1 is 1) of 3 DWs or more, or of 2 DWs with address bit 2
+set, is tagged malformed with reason 7 when its first DW byte enables are not
+1111, 1110, 1100 or 1000 or its last DW byte enables are not 1111, 0111, 0011
+or 0001, unless a lower malformed reason applies. ``MALFORMED_COUNT`` counts
+these TLPs like any other malformed one. Releases 1.2 and earlier have no bit
+2. They ignore writes to it and read it as 0, so software that wrote the bit
+as 1 on release 1.2 read it back as 0, and enables the check on this
+version.
 
 A write to ``MONITOR_CONTROL`` starts a transfer of trim and enable to the
 monitor domain. ``MONITOR_STATUS`` bit 1 is set from that write until the
@@ -289,6 +303,18 @@ resource.
                                                accepted was judged with the old value. The
                                                counters count the tag that the header
                                                carries.
+   Write to ``CONTROL`` bit 2 while memory     As for bit 1: each request is judged wholly
+   requests are in flight                      with the old or wholly with the new value. One
+                                               whose last header DW is accepted on ``dl_*``
+                                               at or after the first edge at which
+                                               ``cfg_rsp_valid`` is high with the write's
+                                               status word is judged with the new value, one
+                                               whose header was on the east pins before the
+                                               write's data word was accepted with the old.
+                                               A write of bits 1 and 2 together applies both
+                                               in the same cycle. A core reset clears the
+                                               bit, and a write taken in the first cycle
+                                               after the reset applies as any other
    Several writes to ``CONTROL`` bit 1         Each applies from its own write, in command
                                                order, so the last one written holds. A write
                                                that leaves the bit as it was changes

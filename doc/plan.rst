@@ -217,6 +217,10 @@ like any other.
    5       Trailer size against type: TS bits 1:0 of 2 or 3 (a MAC trailer) on a
            TLP without OHC-C
    6       An I/O or configuration request without OHC-A
+   7       Byte-enable order, while ``CONTROL`` bit 2 is 1: a memory request (as
+           for reason 3) of 3 DWs or more, or of 2 DWs with address bit 2 set,
+           whose first DW byte enables are not 1111, 1110, 1100 or 1000, or
+           whose last DW byte enables are not 1111, 0111, 0011 or 0001
    ======  =====================================================================
 
 .. table:: Unsupported reasons (status 2)
@@ -256,6 +260,19 @@ payload. The class decode of each lane reads ``class_type``, which a small
 module of its own derives from the Type. It gives the MWr of the same base
 for a DMWr while the bit is 1 and the received Type otherwise. The internal
 header always keeps the received Type.
+
+Reason 7 is the optional byte-enable rule of the PCI Express Base
+Specification (First/Last DW Byte Enables Rules), from release 1.3 on. It
+applies only while ``CONTROL`` bit 2 is 1, and the bit is 0 after reset, so
+with the bit at 0 every TLP gets the tag of release 1.2. A Length field of 0
+counts as 1024 DWs. A request of 1 DW, and one of 2 DWs whose address is QW
+aligned, is never checked. Without OHC-A the implied byte enables (1111 and
+1111) pass. Because reason 7 is the highest malformed code, a request whose
+byte enables are zero keeps reason 2, and any other malformed rule that
+fails is reported in its place. A lane's ``byte_enable_order`` module applies
+the rule after the release 1.2 status and reason are formed, and synthesis
+keeps it whole, so that the change could be made in the metal layers of the
+release 1.2 layout (*acanthus-tlp integration*, Section 9).
 
 5. Structure and pipeline
 =========================

@@ -137,15 +137,44 @@ if {$sharpened == 0} { error "apply: no gate reads test_mode through an inverter
 # Clock and scan chain of the spare flops
 # =============================================================================
 
-# Leaves of the core clock: the nets at the clock pins of its registers
+# A leaf is free-running when the path up from it to the clock port passes
+# buffers and inverters only, no clock gate
+proc free_running {net} {
+    for {set depth 0} {$depth < 64} {incr depth} {
+        if {[llength [$net getBTerms]] > 0} { return 1 }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} { return 0 }
+        set master [[$driver getInst] getMaster]
+        if {![regexp {^(BUF|INV|CKINV|CKBUF|HB)} [$master getName]]} { return 0 }
+        set net NULL
+        foreach iterm [[$driver getInst] getITerms] {
+            if {[$iterm isInputSignal] || ([$iterm getIoType] eq "INPUT" && [$iterm getNet] ne "NULL")} {
+                set net [$iterm getNet]
+            }
+        }
+        if {$net eq "NULL"} { return 0 }
+    }
+    return 0
+}
+
+# Free-running leaves of the core clock: the nets at the clock pins of its
+# registers that no clock gate drives, since CONTROL is written and reset in
+# any cycle
 set core_leaves {}
+set gated_leaves 0
 foreach pin [all_registers -clock clk -clock_pins] {
     set iterm [sta::sta_to_db_pin $pin]
     if {$iterm eq "NULL" || $iterm eq ""} continue
     set net [$iterm getNet]
-    if {$net ne "NULL"} { dict set core_leaves [$net getName] $net }
+    if {$net eq "NULL" || [dict exists $core_leaves [$net getName]]} continue
+    if {[free_running $net]} {
+        dict set core_leaves [$net getName] $net
+    } else {
+        incr gated_leaves
+    }
 }
-if {[dict size $core_leaves] == 0} { error "apply: no leaf of the core clock found" }
+if {[dict size $core_leaves] == 0} { error "apply: no free-running leaf of the core clock found" }
+puts "apply: [dict size $core_leaves] free-running leaves of the core clock, gated ones passed over"
 
 set chains {}
 set handle [open $::env(SCAN_CHAINS)]

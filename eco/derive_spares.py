@@ -366,8 +366,10 @@ def constraints(argv):
                 if not times:
                     raise ValueError(f"no arrival time of {port}")
                 arrival = min(times)
-            # Paths of other clocks or unbounded inputs count as a late arrival
-            arrival = min(arrival, period - 100.0)
+            # An arrival of more than one and a half periods comes from a path
+            # of another clock or an unbounded input, and counts as a late one
+            if arrival > 1.5 * period:
+                arrival = period - 100.0
             out.write(f"set_input_delay -clock virtual {arrival:.0f} [get_ports {port}]\n")
         for port, item in sorted(region["outputs"].items()):
             if "register" in item:

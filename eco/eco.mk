@@ -140,3 +140,85 @@ $(ECO_DIR)/10_eco.odb: $(ECO_DIR)/10_eco.inputs
 
 $(ECO_DIR)/11_final.gds: $(ECO_DIR)/11_final.inputs
 	$(ECO_ENV) STAGE_INPUT=$(ECO_DIR)/10_eco.odb $(PNR_RUN) eco/finish.tcl 2>&1 | tee $(ECO_DIR)/logs/11_final.log
+
+# =============================================================================
+# Sign-off of the change
+# =============================================================================
+
+ECO_SIGNOFF_CONFIG := signoff/acanthus_tlp_eco_$(ECO_NAME).toml
+ECO_SIGNOFF_OUT    := build/signoff/acanthus_tlp_eco_$(ECO_NAME)
+ECO_FINAL          := $(ECO_DIR)/11_final
+
+.PHONY: eco-frozen eco-signoff-run eco-own eco-checks eco-masks eco-signoff ci-eco
+
+# The frozen table names the spare flop that the change clocks
+eco-frozen: $(ECO_DIR)/patch.tcl
+	python3 eco/frozen_toml.py $(ECO_DIR)/patch.json signoff/acanthus_tlp_eco_$(ECO_NAME).frozen.toml
+	git diff --exit-code signoff/acanthus_tlp_eco_$(ECO_NAME).frozen.toml
+
+eco-signoff-run: eco-finish eco-frozen kit-views
+	signoff run $(ECO_SIGNOFF_CONFIG) -j 8 $(SIGNOFF_FLAGS) --out $(ECO_SIGNOFF_OUT)
+
+# The release 1.2 checks that the sign-off command does not make, on the
+# changed layout and against the patched RTL. The proof is called directly,
+# because make's equiv target would bring the 1.2 synthesis up to date.
+eco-own: eco-finish eco-checks eco-masks
+	$(MAKE) scan-sim xcheck-placed VERIF_DB=$(ECO_FINAL).odb VERIF_DIR=$(ECO_DIR)/verif \
+	    SCAN_CHAINS=$(ECO_DIR)/scan_chains.txt
+	RTL_FILES="$(ECO_RTL_FILES)" $(EQUIV_RUN) $(ECO_DIR)/verif/equiv $(ECO_DIR)/verif/netlist/acanthus_tlp_equiv.v \
+	    $(ECO_DIR)/stages
+	python3 scripts/check_keepout.py $(ECO_FINAL).def
+	python3 scripts/monitor_ir.py $(ECO_SIGNOFF_OUT)
+	python3 scripts/vt_share.py $(ECO_DIR)/verif/netlist/acanthus_tlp_scan.v
+	STAGE_INPUT=$(ECO_FINAL).odb $(PNR_RUN) scripts/check_floorplan.tcl
+	python3 scripts/scan_hops.py $(ECO_FINAL).def $(ECO_DIR)/scan_chains.txt
+	python3 scripts/hold_cells.py $(ECO_FINAL).def $(CELL_LEFS) $(MACRO_LEFS) $(HOLD_LIMITS)
+
+eco-signoff: eco-signoff-run eco-own
+
+# The derivation stops on a changed point that its list leaves out
+eco-checks: $(ECO_DIR)/region.v
+	@mkdir -p $(ECO_DIR)/cases
+	sed '$$d' $(ECO_POINTS) > $(ECO_DIR)/cases/short_points.txt
+	! $(ECO_DERIVE) cone $(ECO_DIR)/start.v $(ECO_DIR)/1_synth.v "$(CELL_LEFS) $(MACRO_LEFS)" \
+	    "$(CELL_LIBS_SLOW) $(MACRO_LIBS_SLOW)" $(ECO_DIR)/cases/short_points.txt $(ECO_DIR)/cases \
+	    > $(ECO_DIR)/cases/points.log 2>&1
+	grep -q "derive_spares: not expected: changed" $(ECO_DIR)/cases/points.log
+	@echo "eco-checks: the derivation stopped on a changed point that its list leaves out"
+
+# Mask list: the GDS layers that differ from release 1.2, metal and vias of
+# M1 to M7 only. The script fails on a copy with one cell moved.
+eco-masks: eco-finish
+	$(PYTHON_EXE) scripts/mask_layers.py $(BACKEND_DIR)/11_final.gds $(ECO_FINAL).gds | tee $(ECO_DIR)/mask_layers.rpt
+	@mkdir -p $(ECO_DIR)/cases
+	$(PYTHON_EXE) tests/cases/move_cell_gds.py $(ECO_FINAL).gds $(ECO_DIR)/cases/moved_cell.gds
+	! $(PYTHON_EXE) scripts/mask_layers.py $(BACKEND_DIR)/11_final.gds $(ECO_DIR)/cases/moved_cell.gds \
+	    > $(ECO_DIR)/cases/mask_layers.log
+	grep -q "BASE OR TOP LAYER" $(ECO_DIR)/cases/mask_layers.log
+	@echo "eco-masks: the mask list failed on the copy with a moved cell"
+
+# Continuous integration: the patched bench's runs
+ci-eco: eco-src kit-views
+	signoff run $(ECO_SIGNOFF_CONFIG) --only design,bench -j $(SIGNOFF_CORES) --out build/signoff/ci-eco
+
+# =============================================================================
+# Hand-off of the change
+# =============================================================================
+
+ECO_HANDOFF_DIR    := build/handoff-1.3
+ECO_HANDOFF_CHECKS := build/handoff-checks-1.3
+ECO_HANDOFF_VARS    = HANDOFF_LAYOUT=$(ECO_DIR) HANDOFF_DIR=$(ECO_HANDOFF_DIR) HANDOFF_WORK=$(ECO_DIR)/12_handoff \
+                      HANDOFF_CHECKS=$(ECO_HANDOFF_CHECKS)
+
+.PHONY: eco-handoff eco-handoff-checks eco-handoff-compare
+
+eco-handoff: eco-finish
+	$(MAKE) handoff $(ECO_HANDOFF_VARS)
+
+eco-handoff-checks: eco-handoff
+	$(MAKE) handoff-checks $(ECO_HANDOFF_VARS)
+
+# The 1.3 set against the 1.2 set of the same build
+eco-handoff-compare: eco-handoff
+	$(MAKE) handoff
+	$(MAKE) handoff-compare COMPARE_OLD=build/handoff COMPARE_NEW=$(ECO_HANDOFF_DIR) COMPARE_OUT=build/handoff-compare-1.3
