@@ -218,3 +218,106 @@ flow and its checks.
    P9    A correlation that would lower the      remark    The ECO stage keeps its 10 ps hold margin,    sign-off hold slack
          ECO's hold margin is not defined                  so no correlation is claimed
    ====  ======================================  ========  ============================================  ==========================
+
+The change of release 1.3 (the patches in ``eco/be_order``, the derivation,
+the change stage and its sign-off configuration, commit 2c8cf92) and the
+databases, netlists and reports of its build on the 1.2 layout were read by a
+reviewer who had no part in them, before sign-off. The cases were worked on
+that build, whose setup misses by 433 ps. None of the findings below is taken
+into the change yet.
+
+.. table:: Findings on release 1.3
+
+   ====  ======================================  ========  ============================================  ==========================
+   ID    Failing case                            Severity  Fix                                           Covered by
+   ====  ======================================  ========  ============================================  ==========================
+   Q1    The flop of ``CONTROL`` bit 2           serious   Take a leaf of the ungated tree of ``clk``,   open
+         (``spare_g26_sdfh_1``) is clocked from            such as that of ``dmwr_enable``               (``+test=control_bits`` on
+         ``clknet_leaf_2__012972_``, the output            (``clknet_leaf_72_clk``), and make            the final netlist would
+         of lane 4's extraction clock gate,                ``eco/apply.tcl`` fail on a leaf whose root   show it)
+         which is off while ``middle_valid`` is            is a clock gate
+         0. A core reset with the link idle
+         never clears the bit, and a
+         ``CONTROL`` write with no header in
+         lane 4 in that cycle is lost
+   Q2    Lane 4 ``hdr_data[191]`` misses setup   serious   Place each lane's gates in the groups beside  open (setup report of the
+         by 432.9 ps at the slow corner, where             its rule flops, time the placement against    slow corner)
+         1.2 had 137.0 ps. Behind the 4 KB                 the 1.2 required times, and write no patch
+         crossing status the new gates run east            with negative estimated slack
+         from group g27 to g28 and back west to
+         g25, with slews up to 238 ps. The
+         total is -4,631.6 ps, and the typical
+         corner misses by 9.0 ps
+   Q3    The constraints stage caps every input  serious   Cap only inputs that have no arrival time or  open
+         delay at 900 ps. 37 taps arrive at                belong to another clock, and keep the
+         1,035 to 1,070 ps on 1.2 (``tap_15``              measured arrival of every other tap
+         on ``_023608_`` at 1,055.2 ps), so the
+         spare mapping shows 195.7 ps of slack
+         at ``out_4`` where about 40 ps remain
+   Q4    ``spare_g20_inv_1`` (an INVx1) inverts  serious   One inverter per lane from free spares near   open (electrical report of
+         the new flop's output for all five                that lane, the flop in a group central to     the change stage)
+         lanes and drives six pins in groups               its loads, and the electrical report read
+         g15, g20, g21, g30, g31 and lane2,                before a patch is accepted
+         spread over 39 by 81 um, at slews of
+         484 to 491 ps against the 320 ps
+         limit. 21 pins of the change break the
+         limit
+   Q5    The derivation checks the edited        serious   An equivalence run of the final netlist       open
+         netlist by random simulation with                 against ``build/eco/be_order/1_synth.v`` and
+         every flop as a free input, so clock              a run of ``+test=control_bits`` on the final
+         and scan pins are never seen, and the             netlist, both required for sign-off
+         netlist of Q1 passed at all 15,993
+         points. No stage proves the final
+         netlist against the new synthesis, as
+         release 1.1 did
+   Q6    ``eco/apply.tcl`` also puts the spare   minor     Either name the edit in the specification     open
+         buffers ``spare_g01_buf_2`` and                   and repeat the hand-off model comparison for
+         ``spare_g21_buf_1`` in front of two               those outputs, or move it to a change of its
+         reset-gated output gates                          own
+         (``_054293_``, ``_049164_``). The
+         specification of release 1.3 has no
+         such edit, and the hand-off record of
+         1.2 describes the old paths
+   Q7    Shift hold at ``scan_out[15]`` from     minor     Time the unedited 1.2 database with the       open
+         ``u_monitor_interface.cell_code[6]``              change stage's extraction and scenes to find
+         is 0.18 ps at the fast corner, where              the source, and keep the 10 ps hold margin
+         every shift hold path of 1.2 has 10.02            of the release flow
+         ps or more. The path's cells and wires
+         are the same in both layouts, so the
+         loss comes from the change stage's
+         timing setup
+   Q8    The interface specification still       minor     Release 1.3 entries in sections 4 and 6 of    open
+         gives ``ID`` 0x41430101 and                       the interface specification and in the
+         ``CONTROL`` bits 1:0 (section 4), and             register and reason tables of the plan
+         section 6 has no row for bit 2, while
+         the 1.3 layout reads 0x41430103 and
+         bit 2. Reason 7 appears in no document
+   Q9    Cases worked on the patched RTL. A      remark    None needed, since the rule and its           ``+test=control_bits``
+         DMWr at bit 1 = 0 has no memory class             precedence match the specification in the     (sweep and precedence
+         and stays unsupported 1. Zero enables             RTL and in the model                          cases)
+         at Length 2 or more keep malformed 2.
+         Length 0 is read as 1,024 DWs and
+         checked. A 4-DW base takes address bit
+         2 from DW3. With bit 2 at 0 the fault
+         term is 0, so status, reason and tags
+         are those of 1.2
+   Q10   Components, rows, blockages, pins and   remark    None needed                                   frozen goals,
+         special nets of the 1.3 DEF are equal                                                           ``check_keepout.py`` on
+         to those of 1.2, and                                                                            the 1.3 DEF
+         ``scripts/check_keepout.py`` finds no
+         M1 to M4 wire in the monitor keep-out
+         or its 5 um halo
+   Q11   All 167 edited spares have every pin    remark    None needed                                   open (no check reads the
+         connected, every unused spare keeps                                                             edited spares' pins)
+         its ties, and no tie net reaches
+         farther than in 1.2 (7.9 um). Nine
+         pins take a tie of the neighbouring
+         lane group
+   Q12   The new flop joins chain 6 at position  remark    None needed. Note that the shortest chain is  ``scripts/scan_hops.py``
+         216 between two flops of its own leaf,            counted with the lockup latch as a member,    on the 1.3 DEF (563 hops
+         so every chain holds 729 or 730 flops             which is harmless only because chain 15 is    across leaves)
+         and chain 15 with the lockup latch is             skipped
+         untouched. The polarities behind it
+         flip in ``scan_order.txt`` as they
+         must
+   ====  ======================================  ========  ============================================  ==========================

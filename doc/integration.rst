@@ -307,28 +307,90 @@ taps, fill and decaps (56,476 and 58,234 cells).
 9.2 Metal-only changes
 ----------------------
 
-A change uses the spares of the group nearest to the logic that it alters,
-and keeps every cell and its place. Only the wiring on M1 to M7 and the vias
-change.
+A change keeps every cell and its place, fill and ties included, and alters
+only the wiring on M1 to M7 and the vias between them. Release 1.3 was made
+this way (Section 12), and its stages are the steps below, each a make
+target of ``eco/eco.mk``.
 
-* A spare gate is used by taking its inputs off the tie net and wiring them
-  to the functional nets, and by wiring its output to the loads. An input
-  that the function needs at a constant stays on a tie net, and each group
-  has both levels (a NAND2 works as an inverter with one input on
-  ``spare_<group>_high_<n>``).
-* A spare flop is used by wiring CLK to a leaf net of the ``clk`` tree near
-  the group, D to the data and QN to the loads. SE and SI stay tied low, so
-  the flop takes D. It stays out of the scan chains, because joining a chain
-  would change the chain's order and length.
-* A spare keeps its master, so its drive is that of the table. A long new
-  wire takes one of the group's BUFx2 as a repeater.
-* A tie cell left with fewer loads, or with none, stays in place.
+* The RTL change is a patch that make applies to a copy of the release
+  sources. New logic sits in modules that synthesis keeps whole
+  (``keep_hierarchy``), so that the resynthesized netlist has nets at their
+  borders whose values the release layout already has.
+* The changed registers are found by simulating the release netlist and the
+  new synthesis from the same random register values. The new cone of each
+  changed point is copied down to nets of the release layout with the same
+  value or its complement, and the list of changed points must equal the one
+  committed with the change.
+* The copied logic is mapped by synthesis onto the spare types, timed at the
+  arrival and required times that the release layout gives its ports, less an
+  allowance for the wires to and from the spares.
+* Each gate takes a free spare of any type that computes its function with
+  tie levels on the pins it does not need (a NAND2 on an AOI22 with B1 and
+  B2 low, an inverter on an XOR2 with B high). The most critical gates choose
+  first, and gates then move and swap while an estimate of the slack, whose
+  wire delays are fitted to routed paths, improves. A simulation of the
+  edited netlist against the new synthesis checks the edits.
+* A used spare leaves its tie nets, and a pin that the function needs at a
+  constant goes to a tie net of the nearest group. Tie cells left with fewer
+  loads, or none, stay in place.
+* A spare flop takes a free-running leaf of the ``clk`` tree (a gated leaf
+  would drop writes and resets), ``scan_en`` from a neighbour, and a place in
+  a chain of the shortest length, so that the chains stay within one flop of
+  each other. The tester's order is written again.
+* The nets whose pins changed lose their wires and are routed again
+  incrementally. The frozen check of sign-off then shows that no cell was
+  added, removed, moved or resized, and ``make eco-masks`` lists the GDS
+  layers that differ from the release.
 
-The spare check fails on every spare that a change uses, because its inputs
-leave the tie nets and its output is wired. Its faults after a change must
-name exactly the spares that the change lists. The change is then timed
-and signed off like any other, with the new clock sinks on the leaf nets
-that it used.
+The spare check of Section 9.1 counts every used spare as a fault, so it is
+run on the release layout only. A group holds ten logic cells, and only one
+of each AND-OR type. A change that needs more cells than the groups near its
+logic hold spreads over distant groups, whose wires cost 100 ps and more at
+the slow corner (Section 12).
+
+9.3 Spares used by release 1.3
+------------------------------
+
+The change took 176 spares for its logic and register, and two buffers for
+the constant ``test_mode`` inputs of Section 12.2. The table lists the
+groups that it used, with the spares of each type taken, from the edit list
+of the final layout (``patch.json``).
+
+.. table:: Spares used by release 1.3
+
+   ========  ===  ===  =====  ====  =====  =====  ====  ====  ====  =====  ====
+   Group     INV  BUF  NAND2  NOR2  AOI22  OAI22  XOR2  AO22  SDFH  Used   Left
+   ========  ===  ===  =====  ====  =====  =====  ====  ====  ====  =====  ====
+   lane0     2    0    2      2     1      1      1     1     0     10     4
+   lane1     2    0    2      2     1      1      1     1     0     10     4
+   lane2     2    0    2      2     1      1      1     1     0     10     4
+   lane3     2    0    2      2     1      1      1     1     0     10     4
+   lane4     2    0    2      2     1      1      1     1     0     10     4
+   g01       0    1    0      0     0      0      0     0     0     1      13
+   g16       1    0    2      2     1      1      0     0     0     7      7
+   g17       0    0    2      1     1      1      0     0     0     5      9
+   g18       0    0    0      0     1      0      1     0     0     2      12
+   g20       1    0    2      1     1      1      0     0     0     6      8
+   g21       2    1    2      2     1      1      0     0     0     9      5
+   g22       1    0    2      2     1      1      1     0     0     8      6
+   g23       0    0    0      0     1      1      0     0     0     2      12
+   g25       2    0    2      2     1      1      1     1     0     10     4
+   g26       2    0    2      2     1      1      1     1     0     10     4
+   g27       2    0    2      2     1      1      1     1     1     11     3
+   g28       1    0    2      2     1      1      1     1     0     9      5
+   g29       0    0    1      0     1      1      0     0     0     3      11
+   g30       2    0    2      2     1      1      1     1     0     10     4
+   g31       2    0    2      2     1      1      1     1     0     10     4
+   g32       2    0    2      2     1      1      1     1     0     10     4
+   g33       2    0    2      2     1      1      1     1     0     10     4
+   g34       0    0    1      0     1      1      1     1     0     5      9
+   Total     30   2    38     34    22     21     16    14    1     178    382
+   ========  ===  ===  =====  ====  =====  =====  ====  ====  ====  =====  ====
+
+Of the 560 spares, 382 are left: 50 INV, 78 BUF, 42 NAND2, 46 NOR2, 18
+AOI22, 19 OAI22, 24 XOR2, 26 AO22 and 79 SDFH. The 17 groups not listed
+(``g00``, ``g02`` to ``g15``, ``g19`` and ``g24``) are untouched, and the
+five lane groups have only their two buffers and two flops left each.
 
 10. Release 1.1
 ===============
