@@ -231,49 +231,49 @@ into the change yet.
    ====  ======================================  ========  ============================================  ==========================
    ID    Failing case                            Severity  Fix                                           Covered by
    ====  ======================================  ========  ============================================  ==========================
-   Q1    The flop of ``CONTROL`` bit 2           serious   Take a leaf of the ungated tree of ``clk``,   open
-         (``spare_g26_sdfh_1``) is clocked from            such as that of ``dmwr_enable``               (``+test=control_bits`` on
-         ``clknet_leaf_2__012972_``, the output            (``clknet_leaf_72_clk``), and make            the final netlist would
-         of lane 4's extraction clock gate,                ``eco/apply.tcl`` fail on a leaf whose root   show it)
-         which is off while ``middle_valid`` is            is a clock gate
+   Q1    The flop of ``CONTROL`` bit 2           serious   Fixed: ``eco/apply.tcl`` takes only leaves    sign-off gatesim
+         (``spare_g26_sdfh_1``) is clocked from            that reach the ``clk`` port through buffers   (``+test=control_bits`` on
+         ``clknet_leaf_2__012972_``, the output            and inverters, and the flop now hangs on      the final netlist), run E4
+         of lane 4's extraction clock gate,                ``clknet_leaf_76_clk``
+         which is off while ``middle_valid`` is
          0. A core reset with the link idle
          never clears the bit, and a
          ``CONTROL`` write with no header in
          lane 4 in that cycle is lost
-   Q2    Lane 4 ``hdr_data[191]`` misses setup   serious   Place each lane's gates in the groups beside  open (setup report of the
-         by 432.9 ps at the slow corner, where             its rule flops, time the placement against    slow corner)
-         1.2 had 137.0 ps. Behind the 4 KB                 the 1.2 required times, and write no patch
+   Q2    Lane 4 ``hdr_data[191]`` misses setup   serious   Place each lane's gates in the groups beside  open, listed in
+         by 432.9 ps at the slow corner, where             its rule flops, time the placement against    ``signoff/pending`` (sign-
+         1.2 had 137.0 ps. Behind the 4 KB                 the 1.2 required times, and write no patch    off run 18)
          crossing status the new gates run east            with negative estimated slack
          from group g27 to g28 and back west to
          g25, with slews up to 238 ps. The
          total is -4,631.6 ps, and the typical
          corner misses by 9.0 ps
-   Q3    The constraints stage caps every input  serious   Cap only inputs that have no arrival time or  open
-         delay at 900 ps. 37 taps arrive at                belong to another clock, and keep the
-         1,035 to 1,070 ps on 1.2 (``tap_15``              measured arrival of every other tap
-         on ``_023608_`` at 1,055.2 ps), so the
+   Q3    The constraints stage caps every input  serious   Fixed: only an arrival of more than one and   ``region.sdc`` of run E4
+         delay at 900 ps. 37 taps arrive at                a half periods (another clock's path) is
+         1,035 to 1,070 ps on 1.2 (``tap_15``              taken as 900 ps, every other tap keeps its
+         on ``_023608_`` at 1,055.2 ps), so the            measured arrival
          spare mapping shows 195.7 ps of slack
          at ``out_4`` where about 40 ps remain
-   Q4    ``spare_g20_inv_1`` (an INVx1) inverts  serious   One inverter per lane from free spares near   open (electrical report of
-         the new flop's output for all five                that lane, the flop in a group central to     the change stage)
-         lanes and drives six pins in groups               its loads, and the electrical report read
+   Q4    ``spare_g20_inv_1`` (an INVx1) inverts  serious   One inverter per lane from free spares near   open, listed in
+         the new flop's output for all five                that lane, the flop in a group central to     ``signoff/pending`` (sign-
+         lanes and drives six pins in groups               its loads, and the electrical report read     off run 18)
          g15, g20, g21, g30, g31 and lane2,                before a patch is accepted
          spread over 39 by 81 um, at slews of
          484 to 491 ps against the 320 ps
          limit. 21 pins of the change break the
          limit
-   Q5    The derivation checks the edited        serious   An equivalence run of the final netlist       open
-         netlist by random simulation with                 against ``build/eco/be_order/1_synth.v`` and
-         every flop as a free input, so clock              a run of ``+test=control_bits`` on the final
-         and scan pins are never seen, and the             netlist, both required for sign-off
-         netlist of Q1 passed at all 15,993
+   Q5    The derivation checks the edited        serious   Sign-off's equiv (final netlist against the   sign-off run 18 (equiv,
+         netlist by random simulation with                 resynthesized patched RTL), rtl and gatesim   rtl, gatesim passed); own
+         every flop as a free input, so clock              checks run on the final netlist. The          proof open in
+         and scan pins are never seen, and the             equivalence checker's own proof ends without  ``signoff/pending``
+         netlist of Q1 passed at all 15,993                an answer
          points. No stage proves the final
          netlist against the new synthesis, as
          release 1.1 did
-   Q6    ``eco/apply.tcl`` also puts the spare   minor     Either name the edit in the specification     open
-         buffers ``spare_g01_buf_2`` and                   and repeat the hand-off model comparison for
-         ``spare_g21_buf_1`` in front of two               those outputs, or move it to a change of its
-         reset-gated output gates                          own
+   Q6    ``eco/apply.tcl`` also puts the spare   minor     The edit belongs to the change: it is the     ``make eco-handoff-
+         buffers ``spare_g01_buf_2`` and                   fix of the hand-off finding on release 1.2,   checks``
+         ``spare_g21_buf_1`` in front of two               named in *acanthus-tlp integration*, Section
+         reset-gated output gates                          12
          (``_054293_``, ``_049164_``). The
          specification of release 1.3 has no
          such edit, and the hand-off record of
@@ -286,10 +286,10 @@ into the change yet.
          are the same in both layouts, so the
          loss comes from the change stage's
          timing setup
-   Q8    The interface specification still       minor     Release 1.3 entries in sections 4 and 6 of    open
-         gives ``ID`` 0x41430101 and                       the interface specification and in the
-         ``CONTROL`` bits 1:0 (section 4), and             register and reason tables of the plan
-         section 6 has no row for bit 2, while
+   Q8    The interface specification still       minor     Fixed: ``ID``, ``CONTROL`` bit 2 and the row  interface specification
+         gives ``ID`` 0x41430101 and                       for a write of bit 2 in the interface         and plan of this commit
+         ``CONTROL`` bits 1:0 (section 4), and             specification (Sections 4 and 6), reason 7
+         section 6 has no row for bit 2, while             in the plan (Section 4)
          the 1.3 layout reads 0x41430103 and
          bit 2. Reason 7 appears in no document
    Q9    Cases worked on the patched RTL. A      remark    None needed, since the rule and its           ``+test=control_bits``

@@ -222,3 +222,21 @@ eco-handoff-checks: eco-handoff
 eco-handoff-compare: eco-handoff
 	$(MAKE) handoff
 	$(MAKE) handoff-compare COMPARE_OLD=build/handoff COMPARE_NEW=$(ECO_HANDOFF_DIR) COMPARE_OUT=build/handoff-compare-1.3
+
+# =============================================================================
+# Picture of the change
+# =============================================================================
+
+ECO_PICTURE := $(ECO_DIR)/11_final_layout.png
+
+.PHONY: eco-picture eco-doc-picture
+eco-picture: $(ECO_PICTURE)
+
+$(ECO_PICTURE): $(ECO_FINAL).def scripts/layout_picture.tcl scripts/mark_spares.py
+	PICTURE_DEF=$< PICTURE_PNG=$(basename $@)_plain.png timeout $(REPORT_TIMEOUT) env $(PICTURE_RUN) \
+	    scripts/layout_picture.tcl > $(ECO_DIR)/logs/layout_picture.log 2>&1
+	python3 scripts/mark_spares.py $< $(basename $@)_plain.png $@ --used
+
+# The committed picture of release 1.3, reduced to 64 colours
+eco-doc-picture: $(ECO_PICTURE)
+	convert $< -resize 75% -colors 64 PNG8:doc/layout_1_3.png
