@@ -481,3 +481,50 @@ and 13).
    Hold cells                      5,097           814
    Spare cells                     0               760
    ==============================  ==============  ==============
+
+12. Release 1.3
+===============
+
+Release 1.3 adds the byte-enable order rule (malformed reason 7, enabled by
+``CONTROL`` bit 2, reset 0) and reads ``ID`` 0x41430103. It is a change of
+the routed release 1.2 layout in the metal layers alone: every cell keeps its
+master and place, and the new logic, the register of bit 2 and its clock and
+scan connections use 178 of the 560 spares (Section 9.3). Its GDS differs from
+that of release 1.2 on M1 to M7 and V1 to V6 only, which is the mask list of
+the change (``make eco-masks``).
+
+12.1 What a chip that took release 1.2 must redo
+------------------------------------------------
+
+.. table:: What a chip that took release 1.2 must redo
+
+   ==============================  ================================================================
+   View or step                    Release 1.3
+   ==============================  ================================================================
+   Floorplan, pin access, power    nothing: outline, pins, their shapes and the M8 and M9 grid
+                                   are those of 1.2
+   Masks                           M1 to M7 and V1 to V6; every base layer is kept
+   Netlist                         take the new netlists, whose ports are equal
+   Timing                          take the new models, SPEF and stand-alone SDCs. The block
+                                   misses setup by 271.4 ps inside, at the slow corner, on the
+                                   lanes' status, reason and tag registers, so it is not signed
+                                   off for 1.0 GHz at that corner (record ``eco01.rst``)
+   Test                            load the new scan order: the flop of ``CONTROL`` bit 2 joined
+                                   chain 10, which now holds 730 flops
+   Software                        bit 2 of ``CONTROL`` now reads back as written, and ``ID``
+                                   reads 0x41430103
+   ==============================  ================================================================
+
+12.2 Constant ``test_mode`` inputs
+----------------------------------
+
+Two gates on the paths from the core reset synchronizer to the reset-gated
+valid and ready outputs read ``test_mode`` through an inverter that sits far
+from them. Sign-off's timer carried that wire's transition into the gate,
+while the router's timer, which writes the timing model, did not, so the
+slow-corner model of release 1.2 was 4.6 to 5.6 ps optimistic on eight
+outputs (hand-off record 4). In release 1.3 a free spare buffer takes that
+wire beside each gate (``spare_g21_buf_1`` for ``_049164_``, 24.6 um away,
+the nearest free buffer, and ``spare_g01_buf_2`` for ``_054293_``), so the
+gate's constant input has a short, sharp wire in both timers. The hand-off
+checks of release 1.3 show the result on the model.

@@ -119,6 +119,18 @@ and macros.
    S17  sign-off, clean    +15.0     0.0        +7.7      0         0      14,504       SIGNOFF PASS with version
                                                                                         1.6d on a new machine, same
                                                                                         GDS as run 21
+   E1   change and GDS     -1,397.5  -20,708.1  +1.7      n/a       0      14,504       release 1.3 on 197 spares in
+                                                                                        32 groups: cones of a flat
+                                                                                        synthesis
+   E2   change and GDS     -781.4    -14,510.6  +3.3      n/a       0      14,504       kept modules: 162 spares,
+                                                                                        still 31 groups
+   E3   change and GDS     -432.9    -4,631.6   +0.2      n/a       0      14,504       a spare of any type that
+                                                                                        computes the gate: 21 groups
+   E4   change and GDS     -277.8    -6,134.7   +0.4      n/a       0      14,504       placement by estimated
+                                                                                        slack; free-running clock
+                                                                                        leaf for the new flop
+   S18  sign-off, E4       -271.4    -5,412.0   +8.0      0         0      14,504       release 1.3: frozen passes,
+                                                                                        setup and slew open
    ===  =================  ========  =========  ========  ========  =====  ===========  ===============================
 
 Rows S1 to S17 are whole sign-off runs, whose timing is the sign-off
@@ -133,6 +145,12 @@ Their timing is that of the change stage after its repair, their overflow
 counts the edges of the incremental global route that ended over their
 adjusted capacity (with free tracks), and their area that of run 17 with the
 change.
+
+Rows E1 to E4 are the metal-only change of release 1.3 on the routed layout
+of run 21 (record ``eco01.rst``), with the router's timing of the changed
+layout, and row S18 the sign-off of E4 in the working tree. Their area is
+that of run 21, since no cell was added. The attempts E2b and E3b of the
+record are not listed.
 
 Rows 19a to 22 are layouts of release 1.2 (records ``run19.rst`` and
 ``run21.rst``). Run 19a built the 1.1 RTL with the unchanged 1.1 flow of
