@@ -163,6 +163,29 @@ only for another clock's paths.
    Spares used                     0               178
    ==============================  ==============  ==============
 
+By path class, in the router's timing of the final layouts (``make
+path-classes``, setup at the slow corner and hold at the fast corner), the
+register-to-register class carries the miss. The north streams lose 16.7 ps,
+on the read data bit 2 of ``CONTROL``, which now passes spares, and the west
+output 9.1 ps on ``dl_ready``, whose wire the router moved. Hold moves by
+less than 1 ps in every class.
+
+.. table:: Worst slack by path class, run 21 and run E4 (ps)
+
+   ========================  ===========  ===========  ===========  ===========
+   Class                     Setup, 1.2   Setup, 1.3   Hold, 1.2    Hold, 1.3
+   ========================  ===========  ===========  ===========  ===========
+   West inputs               +213.6       +214.7       +10.0        +10.5
+   West output               +109.7       +100.6       +78.5        +79.5
+   East inputs               +11.0        +12.2        +14.6        +14.9
+   East outputs              +45.9        +47.2        +44.2        +44.4
+   North streams             +101.3       +84.6        +20.1        +20.3
+   Register to register      +40.5        -277.8       +10.2        +9.9
+   Register-file write       +51.8        +49.8        +17.3        +17.3
+   Register-file read        +11.0        +12.2        +10.2        +10.2
+   Scan shift                +4,694.7     +4,695.6     +10.2        +9.9
+   ========================  ===========  ===========  ===========  ===========
+
 Scan: the flop joined chain 10, which now holds 730 flops like chain 0, so
 the chains hold 729 or 730. The scan shift simulation passed on all 16
 chains of the final netlist, and the four-state reset check passed.
