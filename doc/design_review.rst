@@ -223,8 +223,9 @@ The change of release 1.3 (the patches in ``eco/be_order``, the derivation,
 the change stage and its sign-off configuration, commit 2c8cf92) and the
 databases, netlists and reports of its build on the 1.2 layout were read by a
 reviewer who had no part in them, before sign-off. The cases were worked on
-that build, whose setup misses by 433 ps. None of the findings below is taken
-into the change yet.
+that build (run E3 of record ``eco01.rst``), whose setup misses by 433 ps.
+The fixes of Q1, Q3 and Q8 went into run E4, the layout that is signed off,
+and the other findings stand as the table says.
 
 .. table:: Findings on release 1.3
 
