@@ -214,7 +214,41 @@ testbench and RTL sources.
    Mutants caught              30 of 30, 20 of 20
    ==========================  ==================
 
-7. What is not checked
+7. Byte-enable order in the testbench
+=====================================
+
+The testbench of release 1.3 is a patch of the release 1.2 testbench
+(``eco/be_order/tb.patch`` and ``model.patch``), written from the
+specification of the rule. The reference model applies reason 7 as the
+lowest malformed reason and works out each header's tag under every value of
+``CONTROL`` bits 2 and 1, so that the in-flight window of a ``CONTROL``
+write is checked for bit 2 and every memory request as it was for DMWrs.
+The random runs set bit 2 at random and write bits 1 and 2 under traffic.
+
+The sign-off command allows at most 12 runs, and the frozen run list already
+holds 12, so the ``dmwr`` run and the new ``be_order`` run are one run of
+release 1.3 (``+test=control_bits``): the ``dmwr`` sequence, a power-on
+reset, then the ``be_order`` sequence. The latter reads ``ID`` and the
+read-back of bit 2, counts 37 reason-7 TLPs in ``MALFORMED_COUNT``, sweeps
+all 256 first and last byte-enable pairs on MRd and MWr with both base
+sizes and DMWr, at every value of bits 2 and 1, at Length 1, 2 aligned and
+not aligned, 3 and 1024 and without OHC-A, works the precedence against
+malformed reasons 1 to 5 and unsupported reasons 1 to 4, writes bit 2 in 15
+rounds under traffic, and writes it in the first cycle after each kind of
+reset. Malformed reason 6 cannot meet reason 7, because it applies only to
+I/O and configuration requests, so the bench checks that those keep reason
+6 with bit 2 set. A burst whose address error excludes ``CONTROL`` has no
+test.
+
+In sign-off run 18 the 12 runs passed on the RTL and on the final netlist
+of the change, with 99.9% of lines and 99.2% of branches covered and every
+mutant of both draws caught (30 of 30 and 20 of 20). The workload measured
+63.93 bytes per ns. ``make eco-own`` runs the scan shift and reset
+simulations on the final netlist of the change, and both passed. Its
+equivalence proof against the patched RTL ended without an answer (record
+``eco01.rst``).
+
+8. What is not checked
 ======================
 
 The checks leave the following to sign-off or to no one.
@@ -233,7 +267,7 @@ The checks leave the following to sign-off or to no one.
 * Netlists between legal placement and the final layout (after the clock tree
   and before routing). The final netlist is checked by ``make signoff-own``.
 
-8. Run times
+9. Run times
 ============
 
 The times below were taken on the release 1.0 design with 4 threads on the
