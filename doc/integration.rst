@@ -508,7 +508,12 @@ the change (``make eco-masks``).
    Timing                          take the new models, SPEF and stand-alone SDCs. The block
                                    misses setup by 271.4 ps inside, at the slow corner, on the
                                    lanes' status, reason and tag registers, so it is not signed
-                                   off for 1.0 GHz at that corner (record ``eco01.rst``)
+                                   off for 1.0 GHz at that corner (record ``eco01.rst``), and
+                                   the slow model's minimum period of ``clk`` is 1,277.8 ps.
+                                   ``cfg_rsp_data[1]`` leaves up to 54 ps later, and
+                                   ``cfg_rsp_ready`` needs 32 ps more setup (hand-off run 5)
+   Output arcs from reset          no extra margin: the slow-corner model is within 2.0 ps of
+                                   flat timing on the reset-gated valid and ready outputs
    Test                            load the new scan order: the flop of ``CONTROL`` bit 2 joined
                                    chain 10, which now holds 730 flops
    Software                        bit 2 of ``CONTROL`` now reads back as written, and ``ID``
@@ -526,5 +531,8 @@ slow-corner model of release 1.2 was 4.6 to 5.6 ps optimistic on eight
 outputs (hand-off record 4). In release 1.3 a free spare buffer takes that
 wire beside each gate (``spare_g21_buf_1`` for ``_049164_``, 24.6 um away,
 the nearest free buffer, and ``spare_g01_buf_2`` for ``_054293_``), so the
-gate's constant input has a short, sharp wire in both timers. The hand-off
-checks of release 1.3 show the result on the model.
+gate's constant input is driven over a shorter wire. The slow-corner model
+of release 1.3 is then 0.9 to 2.0 ps optimistic on those outputs, within
+the 3 ps that the hand-off checks allow, and all 30 checks pass (hand-off
+run 5). The nearest free buffer to ``_049164_`` stands 24.6 um away, and the
+remaining difference between the timers comes from that wire.
