@@ -158,7 +158,7 @@ only for another clock's paths.
    Cell area                       9,169.5 um2     9,169.5 um2
    Total power, typical            78.595 mW       78.610 mW
    Static drop, VDD                1.16%           1.16%
-   Wire length                     see run 21      706,077 um
+   Wire length                     696,329 um      706,077 um
    Nets rerouted                   n/a             582
    Spares used                     0               178
    ==============================  ==============  ==============
