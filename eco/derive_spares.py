@@ -708,7 +708,7 @@ def assign(argv):
         gained = 0
         for name in sorted(gates):
             x, y = place[name]
-            kinds = set(spare_types(name))
+            kinds = sorted(set(spare_types(name)))
             candidates = [spare for kind in kinds for spare in free[kind]]
             candidates += [chosen[other] for other in gates if other != name and spare_master(chosen[other]) in kinds
                            and spare_master(chosen[name]) in spare_types(other)]
@@ -807,7 +807,7 @@ def assign(argv):
     for _ in range(6):
         improved = False
         for name in sorted(gates):
-            kinds = set(spare_types(name))
+            kinds = sorted(set(spare_types(name)))
             x, y = place[name]
             pool = [spare for kind in kinds for spare in free[kind]]
             pool += [chosen[other] for other in gates if other != name and spare_master(chosen[other]) in kinds]

@@ -46,7 +46,7 @@ eco-synth: $(ECO_DIR)/1_synth.v
 ECO_START   ?= $(BACKEND_DIR)/11_final.odb
 ECO_CHAINS  ?= $(BACKEND_DIR)/scan_chains.txt
 ECO_VIEWS   := $(CELL_LEFS) $(MACRO_LEFS) $(CELL_LIBS_SLOW) $(MACRO_LIBS_SLOW)
-ECO_DERIVE   = python3 eco/derive_spares.py
+ECO_DERIVE   = PYTHONHASHSEED=0 python3 eco/derive_spares.py
 ECO_POINTS  := eco/$(ECO_NAME)/changed_points.txt
 
 .PHONY: eco-cone eco-patch
