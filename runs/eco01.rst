@@ -195,3 +195,31 @@ netlist against the patched RTL ended without an answer after 600 s (also
 with the reset named), and stays open in ``signoff/pending``. Sign-off's
 equiv and rtl checks proved the same netlist against the resynthesized
 patched RTL and against the patched RTL.
+
+7. Clean sign-off
+=================
+
+``make signoff`` ran from a clean checkout of commit 84e22e3 with an empty
+build folder and an empty home folder. It rebuilt the release 1.2 layout
+with the GDS of run 21 byte for byte (10357d89...), and sign-off run 19
+ended in SIGNOFF PASS for release 1.2 with every own check passing. Its
+release 1.3 part then stopped on ``make eco-frozen``: that build had put the
+flop of ``CONTROL`` bit 2 on ``spare_lane2_sdfh_2``, not on the committed
+``spare_g27_sdfh_2``. The moves of the derivation took a gate's spare types
+from a set of names, whose order follows Python's per-process string hash.
+Commit ebaa5c9 sorts them and runs the derivation with a fixed hash seed.
+``make eco-signoff`` in the same clone at that commit then derived the same
+edit list as run E4, rebuilt its final DEF byte for byte (d34ee891...), and
+sign-off run 20 gave the figures of run 18.
+
+.. code-block:: text
+
+   PASS  goals        8 of 8 items passed
+   OPEN  record       0 of 1 items passed
+   SIGNOFF OPEN acanthus_tlp_eco_be_order (not signed off): 27 passed; open: slack, electrical, record;
+   not applicable: antenna, rebuilt, levels, faults
+
+The equivalence checker's proof of the final netlist against the patched
+RTL was run three times on E4: 600 s, 600 s with the resets named, and
+2,400 s with the resets named. Each ended without an answer, with 405
+registers of the reference left without a partner. It stays open.

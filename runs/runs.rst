@@ -131,6 +131,12 @@ and macros.
                                                                                         leaf for the new flop
    S18  sign-off, E4       -271.4    -5,412.0   +8.0      0         0      14,504       release 1.3: frozen passes,
                                                                                         setup and slew open
+   S19  sign-off, clean    +15.0     0.0        +7.7      0         0      14,504       release 1.2: SIGNOFF PASS
+                                                                                        from a clean checkout of
+                                                                                        84e22e3, same GDS as run 21
+   S20  sign-off, E4       -271.4    -5,412.0   +8.0      0         0      14,504       release 1.3 in that clone at
+                                                                                        ebaa5c9: E4's DEF again,
+                                                                                        setup and slew open
    ===  =================  ========  =========  ========  ========  =====  ===========  ===============================
 
 Rows S1 to S17 are whole sign-off runs, whose timing is the sign-off
@@ -148,7 +154,12 @@ change.
 
 Rows E1 to E4 are the metal-only change of release 1.3 on the routed layout
 of run 21 (record ``eco01.rst``), with the router's timing of the changed
-layout, and row S18 the sign-off of E4 in the working tree. Their area is
+layout, and row S18 the sign-off of E4 in the working tree. Row S19 is the
+release 1.2 part of ``make signoff`` from a clean checkout with an empty build
+folder. Its release 1.3 part stopped on the frozen-table check, because the
+derivation took spare types in the order of Python's per-process string
+hash. Row S20 is ``make eco-signoff`` in the same clone after that fix
+(commit ebaa5c9), which rebuilt E4's final DEF byte for byte. Their area is
 that of run 21, since no cell was added. The attempts E2b and E3b of the
 record are not listed.
 
