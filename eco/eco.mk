@@ -161,18 +161,19 @@ eco-signoff-run: eco-finish eco-frozen kit-views
 
 # The release 1.2 checks that the sign-off command does not make, on the
 # changed layout and against the patched RTL. The proof is called directly,
-# because make's equiv target would bring the 1.2 synthesis up to date.
+# because make's equiv target would bring the 1.2 synthesis up to date, and
+# last, because it stays undecided on this change.
 eco-own: eco-finish eco-checks eco-masks
 	$(MAKE) scan-sim xcheck-placed VERIF_DB=$(ECO_FINAL).odb VERIF_DIR=$(ECO_DIR)/verif \
 	    SCAN_CHAINS=$(ECO_DIR)/scan_chains.txt
-	RTL_FILES="$(ECO_RTL_FILES)" $(EQUIV_RUN) $(ECO_DIR)/verif/equiv $(ECO_DIR)/verif/netlist/acanthus_tlp_equiv.v \
-	    $(ECO_DIR)/stages
 	python3 scripts/check_keepout.py $(ECO_FINAL).def
 	python3 scripts/monitor_ir.py $(ECO_SIGNOFF_OUT)
 	python3 scripts/vt_share.py $(ECO_DIR)/verif/netlist/acanthus_tlp_scan.v
 	STAGE_INPUT=$(ECO_FINAL).odb $(PNR_RUN) scripts/check_floorplan.tcl
 	python3 scripts/scan_hops.py $(ECO_FINAL).def $(ECO_DIR)/scan_chains.txt
 	python3 scripts/hold_cells.py $(ECO_FINAL).def $(CELL_LEFS) $(MACRO_LEFS) $(HOLD_LIMITS)
+	RTL_FILES="$(ECO_RTL_FILES)" $(EQUIV_RUN) $(ECO_DIR)/verif/equiv $(ECO_DIR)/verif/netlist/acanthus_tlp_equiv.v \
+	    $(ECO_DIR)/stages
 
 eco-signoff: eco-signoff-run eco-own
 
