@@ -397,7 +397,17 @@ set scan_flops 0
 set plain_flops {}
 foreach inst [$block getInsts] {
     set cell [[$inst getMaster] getName]
-    if {[string match {SDFH*} $cell] && ![string match spare_* [$inst getName]]} { incr scan_flops }
+    # A spare flop counts once a change has clocked it, since it must then be chained
+    set spare_unused 0
+    if {[string match spare_* [$inst getName]] && [string match {SDFH*} $cell]} {
+        set clock_net [[$inst findITerm CLK] getNet]
+        set spare_unused 1
+        if {$clock_net ne "NULL"} {
+            set driver [$clock_net getFirstOutput]
+            if {$driver ne "NULL" && ![string match TIE* [[[$driver getInst] getMaster] getName]]} { set spare_unused 0 }
+        }
+    }
+    if {[string match {SDFH*} $cell] && !$spare_unused} { incr scan_flops }
     if {[regexp {^DFF} $cell] && ![regexp {u_(core|mon)_reset_sync\.} [$inst getName]]} { lappend plain_flops [$inst getName] }
 }
 set shortest [tcl::mathfunc::min {*}$lengths]
