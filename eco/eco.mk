@@ -59,27 +59,50 @@ $(ECO_DIR)/%.inputs: FORCE
 	@scripts/stamp.sh $@ $(ECO_INPUTS_$*)
 
 ECO_INPUTS_start  = tools/verif_netlists.tcl $(ECO_START)
-ECO_INPUTS_region = eco/derive_spares.py eco/netlist.py $(ECO_POINTS) $(ECO_DIR)/start.v $(ECO_DIR)/1_synth.v $(ECO_VIEWS)
+ECO_INPUTS_pins   = eco/derive_spares.py eco/netlist.py $(ECO_POINTS) $(ECO_DIR)/start.v $(ECO_DIR)/1_synth.v $(ECO_VIEWS)
+ECO_INPUTS_region = $(ECO_INPUTS_pins) $(ECO_DIR)/pin_times.tsv ECO_SIGNALS='$(ECO_SIGNALS)'
 
 $(ECO_DIR)/start.inputs:  $(ECO_START)
-$(ECO_DIR)/region.inputs: $(ECO_DIR)/start.v $(ECO_DIR)/1_synth.v
+$(ECO_DIR)/pins.inputs:   $(ECO_DIR)/start.v $(ECO_DIR)/1_synth.v
+$(ECO_DIR)/region.inputs: $(ECO_DIR)/start.v $(ECO_DIR)/1_synth.v $(ECO_DIR)/pin_times.tsv
 
 # The release netlist as the database holds it
 $(ECO_DIR)/start.v: $(ECO_DIR)/start.inputs
 	NETLIST_DB=$(ECO_START) NETLIST_SCAN=$@ NETLIST_EQUIV=$(ECO_DIR)/start_equiv.v \
 	    $(PNR_RUN) tools/verif_netlists.tcl > $(ECO_DIR)/logs/start.log 2>&1
 
-# The new cones down to nets of the release layout
+# The pins within a few gates of the changed points, and their arrival and
+# slack on the release layout
+$(ECO_DIR)/pins.txt: $(ECO_DIR)/pins.inputs
+	$(ECO_DERIVE) pins $(ECO_DIR)/start.v $(ECO_DIR)/1_synth.v "$(CELL_LEFS) $(MACRO_LEFS)" \
+	    "$(CELL_LIBS_SLOW) $(MACRO_LIBS_SLOW)" $(ECO_POINTS) $(ECO_DIR) 2>&1 | tee $(ECO_DIR)/logs/pins.log
+	test -s $@
+
+ECO_INPUTS_pin_times = eco/pin_times.tcl $(ECO_START) $(ECO_SPEF) $(ECO_DIR)/pins.txt $(FLOW_SDC)
+
+$(ECO_DIR)/pin_times.inputs: $(ECO_DIR)/pins.txt
+
+$(ECO_DIR)/pin_times.tsv: $(ECO_DIR)/pin_times.inputs
+	STAGE_INPUT=$(ECO_START) ECO_SPEF=$(ECO_SPEF) ECO_PINS=$(ECO_DIR)/pins.txt ECO_PIN_TIMES=$@.tmp \
+	    $(PNR_RUN) eco/pin_times.tcl > $(ECO_DIR)/logs/pin_times.log 2>&1
+	mv $@.tmp $@
+
+# The change's signals (outputs of the kept rule and read modules) enter the
+# release logic at rectified pins; points that no pin mends take a copy of
+# their cone
+ECO_SIGNALS ?= \.u_(order|read_extension)\.
+
 $(ECO_DIR)/region.v: $(ECO_DIR)/region.inputs
-	$(ECO_DERIVE) cone $(ECO_DIR)/start.v $(ECO_DIR)/1_synth.v "$(CELL_LEFS) $(MACRO_LEFS)" \
-	    "$(CELL_LIBS_SLOW) $(MACRO_LIBS_SLOW)" $(ECO_POINTS) $(ECO_DIR) 2>&1 | tee $(ECO_DIR)/logs/region.log
+	$(ECO_DERIVE) rectify $(ECO_DIR)/start.v $(ECO_DIR)/1_synth.v "$(CELL_LEFS) $(MACRO_LEFS)" \
+	    "$(CELL_LIBS_SLOW) $(MACRO_LIBS_SLOW)" $(ECO_POINTS) '$(ECO_SIGNALS)' $(ECO_DIR)/pin_times.tsv $(ECO_DIR) \
+	    2>&1 | tee $(ECO_DIR)/logs/region.log
 	test -s $@
 
 # The change's logic on the one- and two-input spare types that the layout holds, found by
 # query. Every spare type can stand in for them with tie levels, while an AND-OR
 # gate has one spare a group.
 ECO_SPARE_LIBS = $(filter %_RVT_SS_nldm_211120.lib.gz %_RVT_SS_nldm_220122.lib.gz,$(CELL_LIBS_SLOW))
-ECO_INPUTS_region_mapped = tools/spare_map.tcl $(ECO_DIR)/region.v $(ECO_DIR)/region.sdc $(BACKEND_DIR)/11_final.def \
+ECO_INPUTS_region_mapped = tools/spare_map.tcl $(ECO_DIR)/region.v $(ECO_DIR)/region_map.sdc $(BACKEND_DIR)/11_final.def \
                            $(ECO_SPARE_LIBS)
 
 $(ECO_DIR)/region_mapped.inputs: $(ECO_DIR)/region.v $(ECO_DIR)/region.sdc
@@ -87,7 +110,7 @@ $(ECO_DIR)/region_mapped.inputs: $(ECO_DIR)/region.v $(ECO_DIR)/region.sdc
 $(ECO_DIR)/region_mapped.v: $(ECO_DIR)/region_mapped.inputs
 	SPARE_MASTERS="$$(sed -n 's/^ *- spare_[^ ]* \([A-Za-z0-9_]*\) .*/\1/p' $(BACKEND_DIR)/11_final.def \
 	        | grep -v '^TIE\|^SDF' | sort -u)" \
-	    SPARE_LIBS="$(ECO_SPARE_LIBS)" SPARE_REGION=$(ECO_DIR)/region.v SPARE_SDC=$(ECO_DIR)/region.sdc SPARE_DIR=$(ECO_DIR) SPARE_NETLIST=$@.tmp \
+	    SPARE_LIBS="$(ECO_SPARE_LIBS)" SPARE_REGION=$(ECO_DIR)/region.v SPARE_SDC=$(ECO_DIR)/region_map.sdc SPARE_DIR=$(ECO_DIR) SPARE_NETLIST=$@.tmp \
 	    $(SPARE_MAP_RUN) > $(ECO_DIR)/logs/region_mapped.log 2>&1
 	mv $@.tmp $@
 
@@ -181,7 +204,7 @@ eco-signoff: eco-signoff-run eco-own
 eco-checks: $(ECO_DIR)/region.v
 	@mkdir -p $(ECO_DIR)/cases
 	sed '$$d' $(ECO_POINTS) > $(ECO_DIR)/cases/short_points.txt
-	! $(ECO_DERIVE) cone $(ECO_DIR)/start.v $(ECO_DIR)/1_synth.v "$(CELL_LEFS) $(MACRO_LEFS)" \
+	! $(ECO_DERIVE) pins $(ECO_DIR)/start.v $(ECO_DIR)/1_synth.v "$(CELL_LEFS) $(MACRO_LEFS)" \
 	    "$(CELL_LIBS_SLOW) $(MACRO_LIBS_SLOW)" $(ECO_DIR)/cases/short_points.txt $(ECO_DIR)/cases \
 	    > $(ECO_DIR)/cases/points.log 2>&1
 	grep -q "derive_spares: not expected: changed" $(ECO_DIR)/cases/points.log

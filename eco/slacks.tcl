@@ -7,9 +7,11 @@ source flow/load.tcl
 source flow/scenes.tcl
 read_spef $::env(ECO_SPEF)
 
+# Slack of the worst path through a pin, which is a register input or a pin
+# of the logic before one
 proc end_slack {pin delay scene} {
     sta::redirect_string_begin
-    report_checks -to $pin -path_delay $delay -format end -scenes $scene
+    report_checks -through $pin -path_delay $delay -format end -scenes $scene
     set text [sta::redirect_string_end]
     foreach line [split $text "\n"] {
         if {[regexp {^\S+\s+\(\S+\)\s+(-?[\d.]+)\s+(-?[\d.]+)\s+(-?[\d.]+)} $line -> required actual slack]} {
@@ -19,13 +21,14 @@ proc end_slack {pin delay scene} {
     error "slacks: no $delay check at $pin in $scene"
 }
 
+proc worst_arrival {pin} {
+    return [expr {max([get_property $pin arrival_max_rise], [get_property $pin arrival_max_fall])}]
+}
+
 set handle [open $::env(ECO_SINKS)]
 set sinks [split [string trim [read $handle]] "\n"]
 close $handle
 
-proc worst_arrival {pin} {
-    return [expr {max([get_property $pin arrival_max_rise], [get_property $pin arrival_max_fall])}]
-}
 
 set out [open $::env(ECO_SLACKS) w]
 puts $out "# pin\tsetup slack at the slow corner (ns)\thold slack at the fast corner (ns)\trequired time at the slow corner (ps)"
@@ -35,7 +38,7 @@ foreach name $sinks {
     lassign [end_slack $pin max func_slow] setup setup_arrival
     lassign [end_slack $pin min func_fast] hold hold_arrival
     puts $out [format "%s\t%.4f\t%.4f\t%.1f" $name [expr {$setup / 1000.0}] [expr {$hold / 1000.0}] \
-        [expr {$setup_arrival + $setup}]]
+        [expr {[worst_arrival $pin] + $setup}]]
 }
 close $out
 puts "slacks: [llength $sinks] endpoints"
@@ -53,7 +56,12 @@ foreach line $taps {
     if {[llength $pin] != 1} { error "slacks: no pin $driver" }
     puts $out [format "%s\t%.1f" $net [worst_arrival $pin]]
 }
-set first [lindex $sinks 0]
+# The first changed register input, from the list beside the rewired pins
+set handle [open [file join [file dirname $::env(ECO_SINKS)] points.txt]]
+set points [split [string trim [read $handle]] "\n"]
+close $handle
+set first [lsearch -inline -regexp $points {/D$}]
+if {$first eq ""} { error "slacks: no register input among the changed points" }
 set flop [file dirname $first]
 set output [get_pins [string map {[ \\[ ] \\]} $flop/QN]]
 lassign [end_slack [get_pins [string map {[ \\[ ] \\]} $first]] max func_slow] setup setup_arrival

@@ -53,15 +53,25 @@
    output logic [2:0]       max_payload,
    output logic [19:0]      pasid_base,
    output logic [63:0]      pasid_enable,
-@@ -138,6 +139,7 @@
+@@ -138,6 +139,8 @@
    logic [31:0]   reply_word;
    logic          register_write;
    logic [31:0]   read_value;
 +  logic [31:0]   read_base;
++  logic [1:0]    read_extra;
  
    logic [3:0]    head_opcode;
    logic [3:0]    head_count;
-@@ -300,6 +302,7 @@
+@@ -283,7 +286,7 @@
+ 
+   always_ff @(posedge clk) begin
+     if (reply_load) begin
+-      cfg_rsp_data <= reply_word;
++      cfg_rsp_data <= reply_word | {29'h0, read_extra, 1'b0};
+     end
+   end
+ 
+@@ -300,6 +303,7 @@
      if (!rst_n) begin
        rx_enable         <= CONTROL_RESET[0];
        dmwr_enable       <= CONTROL_RESET[1];
@@ -69,7 +79,7 @@
        max_payload       <= '0;
        pasid_base_field  <= '0;
        pasid_enable      <= '0;
-@@ -315,6 +318,7 @@
+@@ -315,6 +319,7 @@
            REG_CONTROL: begin
              rx_enable   <= write_value[0];
              dmwr_enable <= write_value[1];
@@ -77,7 +87,7 @@
            end
            REG_MAX_PAYLOAD:       max_payload        <= write_value[2:0];
            REG_PASID_BASE:        pasid_base_field   <= write_value[19:6];
-@@ -400,30 +404,63 @@
+@@ -400,30 +405,62 @@
    // Read selection
    // ---------------------------------------------------------------------------
    always_comb begin
@@ -126,18 +136,17 @@
      end
    end
  
-+  // CONTROL bit 2 and ID bit 1 join the selected word after the selection
++  assign read_value = read_base;
++
++  // CONTROL bit 2 and ID bit 1 join a read reply's word as it is loaded
 +  register_read_extension u_read_extension (
++    .read_reply       (engine_state != ENGINE_STATUS),
 +    .id_selected      (!pointer[8] && (pointer[7:0] == REG_ID)),
 +    .control_selected (!pointer[8] && (pointer[7:0] == REG_CONTROL)),
 +    .id_bit           (ID_VALUE[1]),
 +    .be_check_enable  (be_check_enable),
-+    .value_in         (read_base[2:1]),
-+    .value            (read_value[2:1])
++    .extra            (read_extra)
 +  );
-+
-+  assign read_value[31:3] = read_base[31:3];
-+  assign read_value[0]    = read_base[0];
 +
 +endmodule
 +
@@ -148,16 +157,16 @@
 +// Kept whole by synthesis, so that the change can be found and mapped on its own
 +(* keep_hierarchy *)
 +module register_read_extension (
++  input  logic       read_reply,
 +  input  logic       id_selected,
 +  input  logic       control_selected,
 +  input  logic       id_bit,
 +  input  logic       be_check_enable,
-+  input  logic [1:0] value_in,
-+  output logic [1:0] value
++  output logic [1:0] extra
 +);
 +
-+  assign value[0] = value_in[0] || (id_selected && id_bit);
-+  assign value[1] = value_in[1] || (control_selected && be_check_enable);
++  assign extra[0] = read_reply && id_selected && id_bit;
++  assign extra[1] = read_reply && control_selected && be_check_enable;
 +
  endmodule
 --- a/rtl/rule_check.sv
@@ -170,12 +179,13 @@
    input  logic                         decode_valid,
    input  logic [8:0]                   decode_index,
    input  logic [HDR_STATUS_LSB-1:0]    decode_header,
-@@ -174,6 +175,37 @@
+@@ -174,6 +175,43 @@
    end
  
    // ---------------------------------------------------------------------------
 +  // Byte-enable order rule
 +  // ---------------------------------------------------------------------------
++  logic       order_fault;
 +  logic [1:0] checked_status;
 +  logic [2:0] checked_reason;
 +  logic       live;
@@ -193,6 +203,11 @@
 +    .address_qw_odd (decode_header[HDR_ADDRESS_LSB+2]),
 +    .first_be       (decode_header[HDR_OHC_A_LSB+3:HDR_OHC_A_LSB]),
 +    .last_be        (decode_header[HDR_OHC_A_LSB+7:HDR_OHC_A_LSB+4]),
++    .fault          (order_fault)
++  );
++
++  byte_enable_merge u_merge (
++    .fault          (order_fault),
 +    .live           (live),
 +    .status_in      (status),
 +    .reason_in      (reason),
@@ -208,7 +223,7 @@
    // Header register
    // ---------------------------------------------------------------------------
    logic header_clk;
-@@ -187,19 +219,73 @@
+@@ -187,19 +225,85 @@
  
    always_ff @(posedge header_clk) begin
      hdr_index <= decode_index;
@@ -238,9 +253,7 @@
 +
 +// Kept whole by synthesis, so that the change can be found and mapped on its own
 +(* keep_hierarchy *)
-+module byte_enable_order
-+  import acanthus_pkg::*;
-+(
++module byte_enable_order (
 +  input  logic       enable,
 +  input  logic       memory,
 +  input  logic       ohc_a_present,
@@ -249,21 +262,12 @@
 +  input  logic       address_qw_odd,
 +  input  logic [3:0] first_be,
 +  input  logic [3:0] last_be,
-+  input  logic       live,
-+  input  logic [1:0] status_in,
-+  input  logic [2:0] reason_in,
-+  input  logic       malformed_in,
-+  input  logic       unsupported_in,
-+  output logic [1:0] status,
-+  output logic [2:0] reason,
-+  output logic       malformed,
-+  output logic       unsupported
++  output logic       fault
 +);
 +
 +  logic first_legal;
 +  logic last_legal;
 +  logic checked;
-+  logic fault;
 +
 +  // From 3 DWs on, or at 2 DWs across a QW boundary, the enables must run
 +  // without a gap from the first DW's last byte to the last DW's first byte.
@@ -274,6 +278,29 @@
 +                    || (last_be == 4'b0011) || (last_be == 4'b0001);
 +  assign checked     = !length_one && !(length_two && !address_qw_odd);
 +  assign fault       = enable && memory && ohc_a_present && checked && !(first_legal && last_legal);
++
++endmodule
++
++// -----------------------------------------------------------------------------
++// Status, reason and tags with the byte-enable order rule
++// -----------------------------------------------------------------------------
++
++// Kept whole by synthesis, so that the change can be found on its own
++(* keep_hierarchy *)
++module byte_enable_merge
++  import acanthus_pkg::*;
++(
++  input  logic       fault,
++  input  logic       live,
++  input  logic [1:0] status_in,
++  input  logic [2:0] reason_in,
++  input  logic       malformed_in,
++  input  logic       unsupported_in,
++  output logic [1:0] status,
++  output logic [2:0] reason,
++  output logic       malformed,
++  output logic       unsupported
++);
 +
 +  // Reason 7 is the last malformed reason, so it replaces only a good or an
 +  // unsupported status
