@@ -322,3 +322,90 @@ and the other findings stand as the table says.
          flip in ``scan_order.txt`` as they
          must
    ====  ======================================  ========  ============================================  ==========================
+
+The derivation of run E5 (commit 153194c) and its layout were read by a
+reviewer who had no part in them. The cases were worked on the netlists, the
+patch and the reports of ``build/eco/e5`` and on the 1.2 layout, and Q1 to Q12
+stand as the table above gives them.
+
+.. table:: Findings on run E5
+
+   ====  ======================================  ========  ============================================  ==========================
+   ID    Failing case                            Severity  Fix                                           Covered by
+   ====  ======================================  ========  ============================================  ==========================
+   Q13   The derivation's own patterns hardly    minor     Seed the passes that accept a rectification   sign-off equiv,
+         reach a fault F with no other rule                with F on a good, an unsupported and each     ``+test=control_bits``
+         broken. Its eight passes of 16,384                malformed status, and with Length 0. Until
+         patterns set F in 12 to 28 patterns               then only the equivalence proof shows the
+         per lane and pass, with a good status             reason bits right
+         in 0 to 3, and lane 0 has one such
+         pattern in all and none in the pass
+         that ranks candidates. Worked on lane
+         0, ``n & ~s`` at ``_059909_/A`` gives
+         status bit 0 as malformed or F and bit
+         1 as unsupported and not F, and both
+         tags follow, for every input. The
+         ``n | s`` at ``_060065_/B2`` and
+         ``_060070_/B1`` set reason bits 0 and
+         2 only through the 1.2 reason terms
+         for a TLP with no rule broken, which
+         no derivation pattern checks. Seeded
+         simulation of the five lanes (9.8
+         million patterns, 153,674 with F and a
+         good status, Length 0 at offset 0 and
+         a 1,024 DW limit included) found no
+         difference from the new synthesis
+   Q14   Six late 1.2 values pass two spares,    minor     A replaced gate's spare must read the gate's  open
+         not one: ``_024683_`` (1,045.5 ps) to             input net. The derivation should count
+         ``_061111_/D``, ``_024676_`` (970.8               spares from each tap and reject more than
+         ps) to ``_060991_/A``, ``_041372_``               one. None of the 34 worst setup paths of the
+         (863.4 ps), ``_024290_`` (842.3 ps),              router's report ends at a changed point, so
+         ``_016720_`` (840.7 ps) and                       the built change meets setup
+         ``_021343_`` (783.0 ps). The two
+         replaced inverters (``_057808_``,
+         ``_060724_``) stay in the path,
+         because the spare reads the inverter's
+         own output as the complement of n.
+         Lane 4 then inverts ``_021343_`` again
+         in ``spare_lane0_xor2_1`` with B tied
+         high from group lane1. Neither output
+         net is left without a load, and the
+         antenna and DRC reports are empty
+   Q15   Setup at the slow corner misses by      minor     The change stage reads the SDCs at load       ``make path-classes`` on
+         5.22 ps at ``raddr_in[4]`` of header              time, before extraction, so its reports take  run E5 (east inputs and
+         bank 3 slice 0 from ``host_hdr_ready``            a reference register 17 ps after the mean     register-file read +12.1
+         (-11.6 ps over three macro ends),                 (record ``run21.rst``, Section 3). Timed so,  ps at 270.11 ps of launch
+         where 1.2 has 11.93 ps. Cells and                 the 1.2 layout misses by the same 5.22 ps.    latency, shift hold +10.1
+         delays of the path are equal in both              The layout is not affected. The stage should  ps), sign-off slack; the
+         layouts. Only the launch latency of               read the SDCs again after extraction, as the  stage's reports open
+         the input budget rose, from 270.28 to             release flow does
+         287.42 ps on all ten input paths of
+         the report. Shift hold at
+         ``scan_out[15]`` falls to -1.24 ps
+         (0.18 ps in Q7)
+   Q16   ``spare_g26_sdfh_2`` hangs on           remark    None needed                                   ``scripts/scan_hops.py``,
+         ``clknet_leaf_93_clk``, one of the 94                                                           sign-off gatesim
+         free-running leaves, 27.4 um from its
+         buffer. With
+         ``u_core_reset_sync.stable`` at 0 the
+         write and hold terms of its D are 0 in
+         every pattern, so a core reset clears
+         the bit at the next edge, as for
+         ``dmwr_enable``. At position 318 of
+         chain 10 it leaves chains 0 and 10
+         with 730 flops and the others with
+         729. Load polarities behind it and
+         unload polarities ahead of it flip in
+         ``scan_order.txt`` as they must
+   Q17   Cases worked on the patched RTL. With   remark    None needed, since the merge module keeps     ``+test=control_bits``
+         F set, malformed reason 2 stays 2,                the precedence and the bit 2 default of the
+         unsupported reason 3 becomes malformed            specification
+         7 with ``tag_unsupported`` at 0, and a
+         good TLP becomes malformed 7. The new
+         ``hdr_valid`` takes ``rst_n`` and
+         ``decode_valid`` together, which
+         equals the 1.2 reset. The read-back
+         bits join the reply word only outside
+         ``ENGINE_STATUS``, so a status reply
+         never carries ``ID`` bit 1
+   ====  ======================================  ========  ============================================  ==========================

@@ -221,6 +221,25 @@ eco-masks: eco-finish
 	grep -q "BASE OR TOP LAYER" $(ECO_DIR)/cases/mask_layers.log
 	@echo "eco-masks: the mask list failed on the copy with a moved cell"
 
+# Setup and hold of the changed points, on the release layout and on the
+# change's, in the router's timing
+.PHONY: eco-endpoints
+eco-endpoints: $(ECO_DIR)/endpoints.tsv
+
+$(ECO_DIR)/endpoints.tsv: $(ECO_DIR)/11_final.gds eco/endpoint_slacks.tcl
+	STAGE_INPUT=$(ECO_START) ECO_SPEF=$(ECO_SPEF) ECO_POINTS_FILE=$(ECO_DIR)/points.txt \
+	    ECO_ENDPOINTS=$(ECO_DIR)/endpoints_release.tsv $(PNR_RUN) eco/endpoint_slacks.tcl > $(ECO_DIR)/logs/endpoints.log 2>&1
+	STAGE_INPUT=$(ECO_FINAL).odb ECO_SPEF=$(ECO_DIR)/10_eco.spef ECO_POINTS_FILE=$(ECO_DIR)/points.txt \
+	    ECO_ENDPOINTS=$@.tmp $(PNR_RUN) eco/endpoint_slacks.tcl >> $(ECO_DIR)/logs/endpoints.log 2>&1
+	mv $@.tmp $@
+
+# Release of the change: every check under the release bars with nothing
+# open, then the own checks and the hand-off set
+.PHONY: eco-release
+eco-release: eco-finish eco-frozen kit-views
+	signoff run $(ECO_SIGNOFF_CONFIG) --release -j 8 --out $(ECO_SIGNOFF_OUT)
+	$(MAKE) eco-own eco-handoff
+
 # Continuous integration: the patched bench's runs
 ci-eco: eco-src kit-views
 	signoff run $(ECO_SIGNOFF_CONFIG) --only design,bench -j $(SIGNOFF_CORES) --out build/signoff/ci-eco
