@@ -110,12 +110,11 @@ max    = 0
 figure = "cells_resized"
 max    = 0
 
-# The nets whose pins the change alters (413 in the final layout: the spares'
-# inputs and outputs, their tie nets, the 37 rewired pins, the spare flop's
-# clock, scan and enable nets, and the test_mode buffers), and the neighbours
-# that the detailed router moves to make room (169). A first bound of 495,
-# the changed nets of an earlier placement and a quarter more, was exceeded
-# by the final layout's 582.
+# The nets whose pins the change alters (275 in the final layout of run E5:
+# the spares' inputs and outputs, their tie nets, the 21 rewired pins, the
+# spare flop's clock, scan and enable nets, and the test_mode buffers), and
+# the neighbours that the detailed router moves to make room (50). The bound
+# is the 325 of run E5 and a quarter more.
 [[goal]]
 figure = "nets_rerouted"
-max    = 600
+max    = 400
