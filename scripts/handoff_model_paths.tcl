@@ -17,8 +17,10 @@ link_design $::env(TOP)
 read_spef $::env(HANDOFF_SPEF)
 read_sdc $::env(HANDOFF_SDC)
 
-foreach name {dl_ready host_rd_valid cfg_rsp_valid} {
-    report_checks -to [get_ports $name] -path_delay max -format full_clock_expanded \
+# The eight reset-gated valid and ready outputs
+foreach name {dl_ready host_hdr_valid[0] host_hdr_valid[3] host_rd_ready host_rd_valid host_free_ready
+              cfg_cmd_ready cfg_rsp_valid} {
+    report_checks -to [get_ports [string map {[ \\[ ] \\]} $name]] -path_delay max -format full_clock_expanded \
         -fields {slew cap input_pins fanout} -digits 2
 }
 
