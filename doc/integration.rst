@@ -313,23 +313,31 @@ this way (Section 12), and its stages are the steps below, each a make
 target of ``eco/eco.mk``.
 
 * The RTL change is a patch that make applies to a copy of the release
-  sources. New logic sits in modules that synthesis keeps whole
-  (``keep_hierarchy``), so that the resynthesized netlist has nets at their
-  borders whose values the release layout already has.
+  sources. The new function sits in modules that synthesis keeps whole
+  (``keep_hierarchy``): one computes the new condition (the change's
+  signal), and another applies it, so that the resynthesized netlist has the
+  signal as a net of its own.
 * The changed registers are found by simulating the release netlist and the
-  new synthesis from the same random register values. The new cone of each
-  changed point is copied down to nets of the release layout with the same
-  value or its complement, and the list of changed points must equal the one
-  committed with the change.
-* The copied logic is mapped by synthesis onto the spare types, timed at the
-  arrival and required times that the release layout gives its ports, less an
-  allowance for the wires to and from the spares.
+  new synthesis from the same random register values, and the list must
+  equal the one committed with the change.
+* The input pins within eight gates of each changed register are timed on
+  the release layout (latest arrival and slack of the worst path through
+  each). The derivation then mends each register at one such pin, where a
+  function of the pin's old net and the signal, which one spare computes,
+  makes every register after the pin equal to the new synthesis. Pins with
+  more slack come first, and a pin that mends several registers (the
+  malformed OR of a lane) is preferred once its estimated slack reaches
+  40 ps. A register that no pin mends takes a copy of its new cone.
+* The signal's cone is copied down to release nets with the same value or
+  its complement and mapped by synthesis onto the spare types, timed at the
+  arrival and required times that the release layout gives, so that it is
+  mapped for depth.
 * Each gate takes a free spare of any type that computes its function with
   tie levels on the pins it does not need (a NAND2 on an AOI22 with B1 and
   B2 low, an inverter on an XOR2 with B high). The most critical gates choose
-  first, and gates then move and swap while an estimate of the slack, whose
-  wire delays are fitted to routed paths, improves. A simulation of the
-  edited netlist against the new synthesis checks the edits.
+  first, and gates then move and swap while an estimate of the slack
+  improves. A simulation of the edited netlist against the new synthesis
+  checks the edits, and sign-off's equivalence checks prove them.
 * A used spare leaves its tie nets, and a pin that the function needs at a
   constant goes to a tie net of the nearest group. Tie cells left with fewer
   loads, or none, stay in place.
@@ -344,53 +352,49 @@ target of ``eco/eco.mk``.
 
 The spare check of Section 9.1 counts every used spare as a fault, so it is
 run on the release layout only. A group holds ten logic cells, and only one
-of each AND-OR type. A change that needs more cells than the groups near its
-logic hold spreads over distant groups, whose wires cost 100 ps and more at
-the slow corner (Section 12).
+of each AND-OR type. Copying whole cones, as the first attempts at release
+1.3 did, needed 176 spares and put the gates after the late release values
+30 to 50 um from their registers, which cost up to 271 ps at the slow corner
+(record ``eco01.rst``). Mending the release logic at one pin a register
+took 103 spares and met timing (record ``eco02.rst``).
 
 9.3 Spares used by release 1.3
 ------------------------------
 
-The change took 176 spares for its logic and register, and two buffers for
+The change took 103 spares for its logic and register, and two buffers for
 the constant ``test_mode`` inputs of Section 12.2. The table lists the
-groups that it used, with the spares of each type taken, from the edit list
-of the final layout (``patch.json``).
+groups that it used, with the spares of each type taken, as
+``scripts/spare_table.py`` counts them on the final layout (a spare is used
+when its output drives a net).
 
 .. table:: Spares used by release 1.3
 
    ========  ===  ===  =====  ====  =====  =====  ====  ====  ====  =====  ====
    Group     INV  BUF  NAND2  NOR2  AOI22  OAI22  XOR2  AO22  SDFH  Used   Left
    ========  ===  ===  =====  ====  =====  =====  ====  ====  ====  =====  ====
+   g01       0    1    0      0     0      0      0     0     0     1      13
+   g21       0    1    2      0     0      1      0     0     0     4      10
+   g22       0    0    0      0     1      1      0     0     0     2      12
+   g25       0    0    2      1     1      1      0     0     0     5      9
+   g26       2    0    2      2     1      1      0     1     1     10     4
+   g27       2    0    2      2     1      1      1     1     0     10     4
+   g30       0    0    2      1     0      0      0     0     0     3      11
+   g31       2    0    2      2     1      1      0     1     0     9      5
+   g32       1    0    2      2     1      1      1     1     0     9      5
+   g33       0    0    0      0     1      0      0     0     0     1      13
    lane0     2    0    2      2     1      1      1     1     0     10     4
    lane1     2    0    2      2     1      1      1     1     0     10     4
    lane2     2    0    2      2     1      1      1     1     0     10     4
-   lane3     2    0    2      2     1      1      1     1     0     10     4
+   lane3     2    1    2      2     1      1      1     1     0     11     3
    lane4     2    0    2      2     1      1      1     1     0     10     4
-   g01       0    1    0      0     0      0      0     0     0     1      13
-   g16       1    0    2      2     1      1      0     0     0     7      7
-   g17       0    0    2      1     1      1      0     0     0     5      9
-   g18       0    0    0      0     1      0      1     0     0     2      12
-   g20       1    0    2      1     1      1      0     0     0     6      8
-   g21       2    1    2      2     1      1      0     0     0     9      5
-   g22       1    0    2      2     1      1      1     0     0     8      6
-   g23       0    0    0      0     1      1      0     0     0     2      12
-   g25       2    0    2      2     1      1      1     1     0     10     4
-   g26       2    0    2      2     1      1      1     1     0     10     4
-   g27       2    0    2      2     1      1      1     1     1     11     3
-   g28       1    0    2      2     1      1      1     1     0     9      5
-   g29       0    0    1      0     1      1      0     0     0     3      11
-   g30       2    0    2      2     1      1      1     1     0     10     4
-   g31       2    0    2      2     1      1      1     1     0     10     4
-   g32       2    0    2      2     1      1      1     1     0     10     4
-   g33       2    0    2      2     1      1      1     1     0     10     4
-   g34       0    0    1      0     1      1      1     1     0     5      9
-   Total     30   2    38     34    22     21     16    14    1     178    382
+   Total     17   3    24     20    12     12     7     9     1     105    455
    ========  ===  ===  =====  ====  =====  =====  ====  ====  ====  =====  ====
 
-Of the 560 spares, 382 are left: 50 INV, 78 BUF, 42 NAND2, 46 NOR2, 18
-AOI22, 19 OAI22, 24 XOR2, 26 AO22 and 79 SDFH. The 17 groups not listed
-(``g00``, ``g02`` to ``g15``, ``g19`` and ``g24``) are untouched, and the
-five lane groups have only their two buffers and two flops left each.
+Of the 560 spares, 455 are left: 63 INV, 77 BUF, 56 NAND2, 60 NOR2, 28
+AOI22, 28 OAI22, 33 XOR2, 31 AO22 and 79 SDFH. The 25 groups not listed
+(``g00``, ``g02`` to ``g20``, ``g23``, ``g24``, ``g28``, ``g29`` and
+``g34``) are untouched. The five lane groups have only their
+two buffers and two flops left, less one buffer in ``lane3``.
 
 10. Release 1.1
 ===============
@@ -489,7 +493,7 @@ Release 1.3 adds the byte-enable order rule (malformed reason 7, enabled by
 ``CONTROL`` bit 2, reset 0) and reads ``ID`` 0x41430103. It is a change of
 the routed release 1.2 layout in the metal layers alone: every cell keeps its
 master and place, and the new logic, the register of bit 2 and its clock and
-scan connections use 178 of the 560 spares (Section 9.3). Its GDS differs from
+scan connections use 105 of the 560 spares (Section 9.3). Its GDS differs from
 that of release 1.2 on M1 to M7 and V1 to V6 only, which is the mask list of
 the change (``make eco-masks``).
 
@@ -506,16 +510,12 @@ the change (``make eco-masks``).
    Masks                           M1 to M7 and V1 to V6; every base layer is kept
    Netlist                         take the new netlists, whose ports are equal
    Timing                          take the new models, SPEF and stand-alone SDCs. The block
-                                   misses setup by 271.4 ps inside, at the slow corner, on the
-                                   lanes' status, reason and tag registers, so it is not signed
-                                   off for 1.0 GHz at that corner (record ``eco01.rst``), and
-                                   the slow model's minimum period of ``clk`` is 1,277.8 ps.
-                                   ``cfg_rsp_data[1]`` leaves up to 54 ps later, and
-                                   ``cfg_rsp_ready`` needs 32 ps more setup (hand-off run 5)
+                                   meets setup at every corner (+14.9 ps at the slow corner,
+                                   record ``eco02.rst``).
    Output arcs from reset          no extra margin: the slow-corner model is within 2.0 ps of
                                    flat timing on the reset-gated valid and ready outputs
    Test                            load the new scan order: the flop of ``CONTROL`` bit 2 joined
-                                   chain 10, which now holds 730 flops
+                                   chain 10, which now holds 730 flops like chain 0
    Software                        bit 2 of ``CONTROL`` now reads back as written, and ``ID``
                                    reads 0x41430103
    ==============================  ================================================================

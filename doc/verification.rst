@@ -240,13 +240,21 @@ I/O and configuration requests, so the bench checks that those keep reason
 6 with bit 2 set. A burst whose address error excludes ``CONTROL`` has no
 test.
 
-In sign-off run 18 the 12 runs passed on the RTL and on the final netlist
-of the change, with 99.9% of lines and 99.2% of branches covered and every
-mutant of both draws caught (30 of 30 and 20 of 20). The workload measured
-63.93 bytes per ns. ``make eco-own`` runs the scan shift and reset
+In sign-off run S21 (record ``eco02.rst``) the 12 runs passed on the RTL and
+on the final netlist of the change, with 99.9% of lines and 99.2% of
+branches covered and every mutant of both draws caught. The workload
+measured 63.93 bytes per ns. ``make eco-own`` runs the scan shift and reset
 simulations on the final netlist of the change, and both passed. Its
-equivalence proof against the patched RTL ended without an answer (record
-``eco01.rst``).
+equivalence proof against the patched RTL ends without an answer, with 405
+registers of the reference left without a partner, so the proof of that
+netlist rests on sign-off's equiv and rtl checks (records ``eco01.rst`` and
+``eco02.rst``).
+
+The derivation of the change checks its rectifications by random
+simulation only. A byte-enable fault on a TLP with no other rule broken,
+the case that gives reason 7, is rare in its patterns (*design review of
+plan*, finding Q13), so the derivation alone does not show the reason bits
+right for every input. Sign-off's equivalence checks do.
 
 8. What is not checked
 ======================

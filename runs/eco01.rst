@@ -11,14 +11,17 @@ Runs E1 to E4: the metal-only change of release 1.3
 
 Release 1.3 adds the byte-enable order rule (malformed reason 7 under
 ``CONTROL`` bit 2) to the routed layout of release 1.2 in the metal layers
-alone. Run E4 (commit 84e22e3, made again by the clean sign-off of the
-release record) is the change as signed off. Sign-off run 18 judged it: the
+alone. This record covers the first four attempts, which copied the new
+cones onto spares. Run E5 (record ``eco02.rst``) replaced them by mending
+the release logic at one pin a register, and met timing. Run E4 (commit
+84e22e3, made again by a clean sign-off) was the best of the four. Sign-off
+run 18 judged it: the
 frozen check found no cell added, removed, moved or resized (582 nets
 rerouted), and the function, equivalence, RTL comparison, gate-level bench,
 mutant, DRC, LVS, drop and power checks passed. Setup misses by 271.4 ps at
 the slow corner on 36 endpoints, and 15 inputs of spares exceed the slew
-limit. These stay open in ``signoff/pending`` with their cause, after four
-attempts whose paths are below. No base-layer fallback was made.
+limit. Their cause, below, led to the method of run E5. No base-layer
+fallback was made.
 
 .. code-block:: text
 
@@ -127,11 +130,11 @@ lane groups hold 50 logic cells besides their buffers, and the groups
 within 35 um of the lanes' status registers 90. Gates that read the late 1.2 values therefore sit 30 to
 50 um from the registers or from those values, and an x1 spare over such a
 wire costs 100 to 300 ps at the slow corner, where the endpoints kept 84 to
-193 ps. The same wires cause the 15 slew misses. A fifth attempt would need
-more spares near the lanes than the floorplan of release 1.2 placed, which
-no metal-only change can add. The grid of release 1.2 bounds the distance
-from any cell to a group at 15 um (*acanthus-tlp floorplan*, Section 9), not
-the number of spares that one region can draw on.
+193 ps. The same wires cause the 15 slew misses. The conclusion drawn
+here, that a fifth attempt would need more spares near the lanes than
+release 1.2 placed, holds only for copied cones. Run E5 mended the release
+logic at one pin a register instead, so that only 19 spares sit after the
+late values, and met timing with the same spares (record ``eco02.rst``).
 
 5. Review fixes
 ===============

@@ -137,6 +137,24 @@ and macros.
    S20  sign-off, E4       -271.4    -5,412.0   +8.0      0         0      14,504       release 1.3 in that clone at
                                                                                         ebaa5c9: E4's DEF again,
                                                                                         setup and slew open
+   E5a  change and GDS     -34.6     -88.4      +0.1      n/a       0      14,504       release 1.3 by rectification:
+                                                                                        lanes mended at one pin a
+                                                                                        register, read-back copied
+   E5b  change and GDS     -76.5     -87.7      -1.0      n/a       0      14,504       read-back bits as signals
+   E5c  change and GDS     -36.2     -50.7      -0.6      n/a       0      14,504       read-back bits qualified by
+                                                                                        the reply state
+   E5   change and GDS     -5.2      -11.6      -1.2      n/a       0      14,504       signal cones mapped for depth;
+                                                                                        changed paths +37.3 ps
+   S21  sign-off, E5       +14.9     0.0        +7.8      0         0      14,504       release 1.3: every check
+                                                                                        passes, figures recorded
+   S22  sign-off, clean    +15.0     0.0        +7.7      0         0      14,504       release 1.2: SIGNOFF PASS
+                                                                                        from a clean checkout of
+                                                                                        153194c, same GDS as run 21
+   S23  sign-off, clean    +14.9     0.0        +7.8      0         0      14,504       release 1.3: SIGNOFF PASS in
+                                                                                        the same make, DEF equal to
+                                                                                        E5's
+   S24  release, E5        +14.9     0.0        +7.8      0         0      14,504       release 1.3: SIGNOFF PASS
+                                                                                        under ``--release``
    ===  =================  ========  =========  ========  ========  =====  ===========  ===============================
 
 Rows S1 to S17 are whole sign-off runs, whose timing is the sign-off
@@ -161,7 +179,16 @@ derivation took spare types in the order of Python's per-process string
 hash. Row S20 is ``make eco-signoff`` in the same clone after that fix
 (commit ebaa5c9), which rebuilt E4's final DEF byte for byte. Their area is
 that of run 21, since no cell was added. The attempts E2b and E3b of the
-record are not listed.
+record are not listed. Rows E5a to E5 mend the release logic instead
+(record ``eco02.rst``). The change stage times all corners in one session
+and reads the SDCs before extraction, so its figures for E5 carry a port
+budget 17 ps late. Timed one corner a session, E5 has +12.1 ps of setup and
++10.1 ps of hold. Row S21 is the sign-off of E5 in the working tree with
+``--record``. Rows S22 and S23 are one ``make signoff`` from a
+clean checkout of commit 153194c with an empty build folder. The clone took
+the commits that recorded S21's figures and the bound on rerouted nets
+before its release 1.3 part began. Row S24 is ``make eco-release`` in the
+working tree.
 
 Rows 19a to 22 are layouts of release 1.2 (records ``run19.rst`` and
 ``run21.rst``). Run 19a built the 1.1 RTL with the unchanged 1.1 flow of
