@@ -511,7 +511,9 @@ the change (``make eco-masks``).
    Netlist                         take the new netlists, whose ports are equal
    Timing                          take the new models, SPEF and stand-alone SDCs. The block
                                    meets setup at every corner (+14.9 ps at the slow corner,
-                                   record ``eco02.rst``).
+                                   record ``eco02.rst``). Against 1.2 the slow model's minimum
+                                   period grows by 3.2 ps and other arcs by under 1 ps, and the
+                                   port delays move by 0.9 ps (hand-off run 6)
    Output arcs from reset          no extra margin: the slow-corner model is within 2.0 ps of
                                    flat timing on the reset-gated valid and ready outputs
    Test                            load the new scan order: the flop of ``CONTROL`` bit 2 joined

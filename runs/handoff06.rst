@@ -27,7 +27,25 @@ corner passed as in run 5. The spare buffers on the two constant
 ready outputs keep the model within the 3 ps allowance (*acanthus-tlp
 integration*, Section 12.2).
 
-2. Not checked
+2. Release 1.3 against release 1.2
+==================================
+
+``make eco-handoff-compare`` compared the set with a 1.2 set written from
+the final layout of run 21 in the same build (its GDS SHA-256
+10357d89...). The abstract, its pins and obstructions, and the netlist
+ports are equal, and the monitor views are equal byte for byte. The
+largest arc change is the slow model's minimum period of ``clk``, 3.21 ps
+longer, where run E4 made it 1,277.8 ps. Every arc of the typical and fast
+models moves by less than 1 ps (largest +0.45 ps at ``cfg_rsp_valid``).
+The SDC port delays follow a new reference register and move by 0.94 ps.
+``scan_out[15]`` and ``test_mode`` change capacitance by 0.07 and 0.01 fF.
+
+.. code-block:: text
+
+   CHANGED model_ss: 3880 arcs in both, 2 of them by 1 ps or more, largest +3.21 ps at clk minimum_period
+   handoff_compare_releases: 9 passed, 0 failed, 12 changed, 1 same
+
+3. Not checked
 ==============
 
 The hand-off checks list what they leave out in their summary: the model at
