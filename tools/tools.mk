@@ -19,6 +19,8 @@ TIMER_RUN = $(PICTURE_TOOL) -no_init -exit
 # Equivalence and simulation checks
 SIM_TOOL  := poppy
 EQUIV_RUN  = tools/equiv.sh
+EQUIV_ECO_HINTS = python3 tools/eco_hints.py
+EQUIV_CASE_RUN = tools/equiv_case.sh
 SIM_RUN    = $(SIM_TOOL) sim -nospecify --threads 4 --build-threads 4
 
 # Options of the router's own that the stage scripts take from a hook
