@@ -171,6 +171,7 @@ $(ECO_DIR)/11_final.gds: $(ECO_DIR)/11_final.inputs
 ECO_SIGNOFF_CONFIG := signoff/acanthus_tlp_eco_$(ECO_NAME).toml
 ECO_SIGNOFF_OUT    := build/signoff/acanthus_tlp_eco_$(ECO_NAME)
 ECO_FINAL          := $(ECO_DIR)/11_final
+ECO_HINTS          := $(ECO_DIR)/hints
 
 .PHONY: eco-frozen eco-signoff-run eco-own eco-checks eco-masks eco-signoff ci-eco
 
@@ -184,9 +185,10 @@ eco-signoff-run: eco-finish eco-frozen kit-views
 
 # The release 1.2 checks that the sign-off command does not make, on the
 # changed layout and against the patched RTL. The proof is called directly,
-# because make's equiv target would bring the 1.2 synthesis up to date, and
-# last, because it stays undecided on this change.
-eco-own: eco-finish eco-checks eco-masks
+# because make's equiv target would bring the 1.2 synthesis up to date. Its
+# hints are the patched RTL's synthesis stages with the added register mapped
+# onto its spare flop, and it has to fail on a copy with one spare swapped.
+eco-own: eco-finish eco-checks eco-masks $(ECO_HINTS)/ladder.txt
 	$(MAKE) scan-sim xcheck-placed VERIF_DB=$(ECO_FINAL).odb VERIF_DIR=$(ECO_DIR)/verif \
 	    SCAN_CHAINS=$(ECO_DIR)/scan_chains.txt
 	python3 scripts/check_keepout.py $(ECO_FINAL).def
@@ -196,9 +198,24 @@ eco-own: eco-finish eco-checks eco-masks
 	python3 scripts/scan_hops.py $(ECO_FINAL).def $(ECO_DIR)/scan_chains.txt
 	python3 scripts/hold_cells.py $(ECO_FINAL).def $(CELL_LEFS) $(MACRO_LEFS) $(HOLD_LIMITS)
 	RTL_FILES="$(ECO_RTL_FILES)" $(EQUIV_RUN) $(ECO_DIR)/verif/equiv $(ECO_DIR)/verif/netlist/acanthus_tlp_equiv.v \
-	    $(ECO_DIR)/stages
+	    $(ECO_HINTS)
+	$(MAKE) eco-equiv-case
 
 eco-signoff: eco-signoff-run eco-own
+
+# Synthesis stages of the patched RTL with the added registers on their spares
+$(ECO_HINTS)/ladder.txt: $(ECO_DIR)/1_synth.v $(ECO_DIR)/patch.tcl tools/eco_hints.py
+	$(EQUIV_ECO_HINTS) $(ECO_DIR)/stages $(ECO_DIR)/patch.json $(ECO_HINTS)
+
+# The proof fails on the changed netlist with one of the change's spares swapped
+.PHONY: eco-equiv-case
+eco-equiv-case: $(ECO_HINTS)/ladder.txt
+	@mkdir -p $(ECO_DIR)/verif/cases
+	python3 tests/cases/swap_spare.py $(ECO_DIR)/patch.json $(ECO_DIR)/verif/netlist/acanthus_tlp_equiv.v \
+	    $(ECO_DIR)/verif/cases/swapped_spare.v
+	RTL_FILES="$(ECO_RTL_FILES)" $(EQUIV_CASE_RUN) $(ECO_DIR)/verif/cases/equiv \
+	    $(ECO_DIR)/verif/cases/swapped_spare.v $(ECO_HINTS)
+	@echo "eco-equiv-case: the proof of the change failed on the swapped spare"
 
 # The derivation stops on a changed point that its list leaves out
 eco-checks: $(ECO_DIR)/region.v
