@@ -141,9 +141,10 @@ handoff-check-model:
 	done; \
 	exit $$status
 
-# The worst paths to three of the outputs that the slow-corner model check
-# found optimistic, in the router's timer (which writes the model) and in
-# sign-off's timer, with the slews at the gate where the two part
+# The worst paths to the eight reset-gated outputs that the slow-corner model
+# check found optimistic on release 1.2, in the router's timer (which writes
+# the model) and in sign-off's timer, with the slews at the gate where the two
+# part, and a table of the pin where each path's arrivals part the most
 HANDOFF_GATE ?= _049164_
 .PHONY: handoff-paths
 handoff-paths: $(HANDOFF_DIR)/acanthus_tlp.sha256
@@ -155,6 +156,8 @@ handoff-paths: $(HANDOFF_DIR)/acanthus_tlp.sha256
 	HANDOFF_SDC=$(HANDOFF_DIR)/acanthus_tlp_func_ss.sdc HANDOFF_GATE=$(HANDOFF_GATE) FLOW_THREADS=2 \
 	    $(TIMER_RUN) scripts/handoff_model_paths.tcl > $(HANDOFF_CHECKS)/logs/paths_timer.log 2>&1
 	grep -h "slack\|^handoff_model_paths" $(HANDOFF_CHECKS)/logs/paths_router.log $(HANDOFF_CHECKS)/logs/paths_timer.log
+	python3 scripts/handoff_paths_table.py $(HANDOFF_CHECKS)/logs/paths_router.log \
+	    $(HANDOFF_CHECKS)/logs/paths_timer.log | tee $(HANDOFF_CHECKS)/paths.tsv
 
 # Abstract read into an empty floorplan and placed, against the netlist's
 # ports, the routed DEF's die and straps and the GDS's bounding box

@@ -20,7 +20,14 @@ read_sdc $::env(HANDOFF_SDC)
 # The eight reset-gated valid and ready outputs
 foreach name {dl_ready host_hdr_valid[0] host_hdr_valid[3] host_rd_ready host_rd_valid host_free_ready
               cfg_cmd_ready cfg_rsp_valid} {
-    report_checks -to [get_ports [string map {[ \\[ ] \\]} $name]] -path_delay max -format full_clock_expanded \
+    # Found by full name, since the two timers read escaped brackets apart
+    set port {}
+    foreach candidate [get_ports *] {
+        if {[get_full_name $candidate] eq $name} { set port $candidate }
+    }
+    if {$port eq {}} { error "no port $name in the netlist" }
+    puts "handoff_model_paths: worst path to $name"
+    report_checks -to $port -path_delay max -format full_clock_expanded \
         -fields {slew cap input_pins fanout} -digits 2
 }
 
