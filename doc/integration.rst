@@ -349,6 +349,14 @@ target of ``eco/eco.mk``.
   incrementally. The frozen check of sign-off then shows that no cell was
   added, removed, moved or resized, and ``make eco-masks`` lists the GDS
   layers that differ from the release.
+* The equivalence proof of the final netlist against the patched RTL takes
+  the patched RTL's synthesis stages as hints. Every register keeps its
+  release name except a flop that the change adds, which is a spare of
+  another name, so the line of each added register in the stages' register
+  map is pointed at its spare (``make eco-own``). Without that, 405
+  registers of the reference found no partner and the proof of release 1.3
+  ended without an answer. The proof must also fail on a copy of the final
+  netlist with one of the change's spares swapped (``make eco-equiv-case``).
 
 The spare check of Section 9.1 counts every used spare as a fault, so it is
 run on the release layout only. A group holds ten logic cells, and only one
