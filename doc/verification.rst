@@ -244,17 +244,22 @@ In sign-off run S21 (record ``eco02.rst``) the 12 runs passed on the RTL and
 on the final netlist of the change, with 99.9% of lines and 99.2% of
 branches covered and every mutant of both draws caught. The workload
 measured 63.93 bytes per ns. ``make eco-own`` runs the scan shift and reset
-simulations on the final netlist of the change, and both passed. Its
-equivalence proof against the patched RTL ends without an answer, with 405
-registers of the reference left without a partner, so the proof of that
-netlist rests on sign-off's equiv and rtl checks (records ``eco01.rst`` and
-``eco02.rst``).
+simulations on the final netlist of the change, and both passed. It also
+proves that netlist equal to the patched RTL with the equivalence checker,
+whose hints are the patched RTL's synthesis stages with the added register
+of ``CONTROL`` bit 2 mapped onto its spare flop (without that map line the
+proof ended with no answer, 405 registers of the reference finding no
+partner). The proof passed in the clean ``make signoff`` of commit 4a9abf9,
+and it fails on a copy of the netlist with one of the change's spares
+swapped, naming the seven changed points of that lane as undecided (record
+``eco02.rst``, Sections 7 and 8). Sign-off's equiv and rtl checks prove the
+same netlist against the resynthesized patched RTL and the patched RTL.
 
 The derivation of the change checks its rectifications by random
 simulation only. A byte-enable fault on a TLP with no other rule broken,
 the case that gives reason 7, is rare in its patterns (*design review of
 plan*, finding Q13), so the derivation alone does not show the reason bits
-right for every input. Sign-off's equivalence checks do.
+right for every input. The equivalence proofs do.
 
 8. What is not checked
 ======================

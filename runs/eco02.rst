@@ -261,8 +261,79 @@ as it must on a copy of the GDS with one cell moved.
 The equivalence checker's proof of the final netlist against the patched
 RTL ended without an answer, with 405 registers of
 the reference left without a partner, both with the change's synthesis
-stages as hints and with those of release 1.2. It stays open in
-``signoff/pending``. Sign-off's equiv and rtl checks prove the same netlist
+stages as hints and with those of release 1.2. It stood open in
+``signoff/pending`` until the cause was found (Section 7). Sign-off's equiv and rtl checks prove the same netlist
 against the resynthesized patched RTL and against the patched RTL (16 of
 39,250 points of the latter on random runs, as in release 1.2).
 
+7. The equivalence proof
+========================
+
+The proof's report held a line that the runs above had not read: with the
+change's synthesis stages as hints, the hints' ladder decided every compare
+point but 36, the tag, reason and status registers of the lanes, and the
+search without them then found no relation for 405 registers. The register
+map of those stages (``ladder.txt``) names every register of the patched
+RTL by its instance in the change's synthesis. The final netlist keeps
+release 1.2's name for every register but one: the flop of ``CONTROL`` bit
+2 is the spare ``spare_g26_sdfh_2``, a name that the map cannot know, so
+the register on which the 36 points rest had no partner. The two register
+maps (release 1.2's stages and the change's) give every register bit of
+release 1.2 the same fate (11,669 kept, 335 removed), and the change's map
+has one line more, that of bit 2.
+
+``tools/eco_hints.py`` now copies the change's stages and points the map
+line of each register that the derivation added (``patch.json``) at its
+spare; ``make eco-own`` gives that folder to the proof. The equivalence
+checker believes nothing in a hint, so a wrong line could only leave the
+proof undecided. In the working tree the proof then passed in about three
+minutes (exit 0), in mode ``replace`` with registers free, ``scan_en`` and
+``test_mode`` held at 0, the 21 boxes compared at their pins.
+
+``make eco-equiv-case`` swaps the first spare that the change uses as a
+NAND2 (``spare_g27_nand2_1``, lane 0) for a NOR2 in a copy of the final
+netlist. The proof then ends with no answer (exit 2) rather than with a
+difference, and names as undecided exactly the seven changed points of lane
+0 (``hdr_data[187:191]``, ``tag_malformed`` and ``tag_unsupported``). The
+case takes exit 1, or exit 2 with undecided points named, as the proof
+failing, and anything else, exit 0 above all, as the case not met.
+
+.. code-block:: text
+
+   Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode replace, with registers free
+   equiv-case: no proof on the broken copy (exit 2); undecided points: _23679_[187]@1, _23679_[188]@1,
+     _23679_[189]@1, _23679_[190]@1, _23679_[191]@1, _23680_[0]@1, _23681_[0]@1
+   eco-equiv-case: the proof of the change failed on the swapped spare
+
+8. Clean sign-off of commit 4a9abf9 and release
+===============================================
+
+``make signoff`` ran once in a clean clone of commit 4a9abf9, with an empty
+build folder and an empty home folder, and nothing was pulled into it. It
+took 134 minutes at four flow threads and ended with exit 0. It rebuilt
+release 1.2 with the GDS of run 21 byte for byte (SHA-256 10357d89...),
+sign-off run S25 ended in SIGNOFF PASS, and every own check of release 1.2
+passed, its proof included. It then made release 1.3 with the final DEF and
+GDS of run E5 byte for byte (MD5 3d39e395..., SHA-256 9b7a6498...), sign-off
+run S26 ended in SIGNOFF PASS with the figures of S21, and every own check
+of release 1.3 passed, the proof and its broken case included.
+
+.. code-block:: text
+
+   SIGNOFF PASS acanthus_tlp: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS acanthus_tlp_eco_be_order: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   PASS  frozen       12 of 12 items passed
+   PASS  goals        8 of 8 items passed
+   PASS  record       18 of 18 items passed
+   Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode replace, with registers free
+   eco-equiv-case: the proof of the change failed on the swapped spare
+
+In the same clone ``make eco-release`` then ran once as one target. Sign-off
+run S27 under ``--release`` ended in SIGNOFF PASS with nothing open and the
+figures of S26 (setup +14.9 ps at SS, hold +7.8 ps at FF, 78.603 mW, drop
+1.16%, nets rerouted 325, cells added, removed, moved and resized 0 each).
+
+Sign-off run S28 ran beside it in the same clone with ``--record`` (six
+cores, its own output folder) and ended in SIGNOFF PASS (29 passed, record
+not applicable while it is written). The figures it wrote equal those in
+``runs/signoff.csv``, which did not change.

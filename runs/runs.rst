@@ -155,6 +155,18 @@ and macros.
                                                                                         E5's
    S24  release, E5        +14.9     0.0        +7.8      0         0      14,504       release 1.3: SIGNOFF PASS
                                                                                         under ``--release``
+   S25  sign-off, clean    +15.0     0.0        +7.7      0         0      14,504       release 1.2: SIGNOFF PASS
+                                                                                        from a clean checkout of
+                                                                                        4a9abf9, same GDS as run 21
+   S26  sign-off, clean    +14.9     0.0        +7.8      0         0      14,504       release 1.3: SIGNOFF PASS,
+                                                                                        every own check passes, the
+                                                                                        proof included
+   S27  release, clean     +14.9     0.0        +7.8      0         0      14,504       release 1.3: SIGNOFF PASS
+                                                                                        under ``--release`` in the
+                                                                                        same clone
+   S28  record, clean      +14.9     0.0        +7.8      0         0      14,504       release 1.3: SIGNOFF PASS
+                                                                                        with ``--record``,
+                                                                                        runs/signoff.csv unchanged
    ===  =================  ========  =========  ========  ========  =====  ===========  ===============================
 
 Rows S1 to S17 are whole sign-off runs, whose timing is the sign-off
@@ -188,7 +200,12 @@ budget 17 ps late. Timed one corner a session, E5 has +12.1 ps of setup and
 clean checkout of commit 153194c with an empty build folder. The clone took
 the commits that recorded S21's figures and the bound on rerouted nets
 before its release 1.3 part began. Row S24 is ``make eco-release`` in the
-working tree.
+working tree. Rows S25 and S26 are one ``make signoff`` from a clean checkout
+of commit 4a9abf9 with an empty build folder and home folder, with nothing
+pulled into the clone, and row S27 is ``make eco-release`` in that clone
+after it (record ``eco02.rst``, Section 8). Row S28 ran beside it in the
+same clone with ``--record`` and six cores, and wrote figures equal to the
+recorded ones, so ``runs/signoff.csv`` did not change.
 
 Rows 19a to 22 are layouts of release 1.2 (records ``run19.rst`` and
 ``run21.rst``). Run 19a built the 1.1 RTL with the unchanged 1.1 flow of
