@@ -46,7 +46,7 @@ The SDC port delays follow a new reference register and move by 0.94 ps.
    handoff_compare_releases: 9 passed, 0 failed, 12 changed, 1 same
 
 2a. Hand-off run 7 and the eight reset-gated outputs
-===================================================
+====================================================
 
 ``make eco-release`` in the clean clone of commit 4a9abf9 (record
 ``eco02.rst``, Section 8) wrote the hand-off set again from the same final
