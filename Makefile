@@ -177,7 +177,6 @@ spares-case: $(FLOW_DIR)/6_dplace.odb
 
 -include flow/backend.mk
 -include verif.mk
--include eco/eco.mk
 
 # =============================================================================
 # Continuous integration
@@ -208,7 +207,7 @@ ci-early: $(FLOW_DIR)/6_dplace.def kit-views
 ci-layout: kit-views
 	$(MAKE) -j1 ci-flow check-cases spares spares-case verif xcheck-placed verif-cases ci-early
 
-ci: ci-function ci-eco bench-lanes ci-layout
+ci: ci-function bench-lanes ci-layout
 
 # =============================================================================
 # Sign-off
@@ -270,7 +269,6 @@ hold-cells-case: finish
 	@echo "hold-cells-case: the count failed on 801 more hold cells at scan inputs"
 
 signoff: power-sources signoff-run signoff-own
-	$(MAKE) eco-signoff
 
 # Release: every check under the release bars, with nothing open, then the
 # targets that the sign-off command does not measure and the hand-off set

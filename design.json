@@ -11,6 +11,7 @@
     "rtl/beat_decode.sv",
     "rtl/boundary_search.sv",
     "rtl/header_extract.sv",
+    "rtl/dmwr_class_type.sv",
     "rtl/header_decode.sv",
     "rtl/rule_check.sv",
     "rtl/payload_packer.sv",
@@ -24,8 +25,8 @@
   "clocks": [
     {
       "port": "clk",
-      "period_ns": 1.0,
-      "target_ns": 1.0
+      "period_ns": 0.909,
+      "target_ns": 0.909
     },
     {
       "port": "mon_clk",
@@ -65,9 +66,9 @@
       "+test=config",
       "+test=core_reset",
       "+test=monitor_reset",
-      "+test=dmwr",
       "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=random +seed=2",
+      "+test=control_bits"
     ]
   },
   "spec": "doc/plan.rst",

@@ -60,6 +60,7 @@ package acanthus_pkg;
   localparam logic [2:0] MALFORMED_PREFIX_COUNT    = 3'd4;
   localparam logic [2:0] MALFORMED_TRAILER         = 3'd5;
   localparam logic [2:0] MALFORMED_MISSING_OHC_A   = 3'd6;
+  localparam logic [2:0] MALFORMED_BYTE_ENABLE_ORDER = 3'd7;
   localparam logic [2:0] UNSUPPORTED_TYPE          = 3'd1;
   localparam logic [2:0] UNSUPPORTED_TRAILER_CODE  = 3'd2;
   localparam logic [2:0] UNSUPPORTED_PASID         = 3'd3;
@@ -98,7 +99,7 @@ package acanthus_pkg;
   localparam logic [7:0] REG_MONITOR_STATUS    = 8'h10;
   localparam logic [7:0] REG_LAST              = 8'h10;
 
-  localparam logic [31:0] ID_VALUE      = 32'h4143_0101;
+  localparam logic [31:0] ID_VALUE      = 32'h4143_0103;
   localparam logic [31:0] CONTROL_RESET = 32'h0000_0001;
 
   localparam logic [15:0] COUNTER_MAX = 16'hFFFF;

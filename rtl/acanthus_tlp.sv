@@ -67,6 +67,7 @@ module acanthus_tlp
   // ---------------------------------------------------------------------------
   logic        rx_enable;
   logic        dmwr_enable;
+  logic        be_check_enable;
   logic [2:0]  max_payload;
   logic [19:0] pasid_base;
   logic [63:0] pasid_enable;
@@ -105,6 +106,7 @@ module acanthus_tlp
     .cfg_rsp_data         (cfg_rsp_data),
     .rx_enable            (rx_enable),
     .dmwr_enable          (dmwr_enable),
+    .be_check_enable      (be_check_enable),
     .max_payload          (max_payload),
     .pasid_base           (pasid_base),
     .pasid_enable         (pasid_enable),
@@ -329,6 +331,7 @@ module acanthus_tlp
       .clk                 (clk),
       .rst_n               (core_reset_n),
       .scan_en             (scan_en),
+      .be_check_enable   (be_check_enable),
       .decode_valid      (decode_valid),
       .decode_index      (decode_index),
       .decode_header     (decode_header),

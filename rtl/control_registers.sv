@@ -19,6 +19,7 @@ module control_registers
 
   output logic             rx_enable,
   output logic             dmwr_enable,
+  output logic             be_check_enable,
   output logic [2:0]       max_payload,
   output logic [19:0]      pasid_base,
   output logic [63:0]      pasid_enable,
@@ -300,6 +301,7 @@ module control_registers
     if (!rst_n) begin
       rx_enable         <= CONTROL_RESET[0];
       dmwr_enable       <= CONTROL_RESET[1];
+      be_check_enable   <= CONTROL_RESET[2];
       max_payload       <= '0;
       pasid_base_field  <= '0;
       pasid_enable      <= '0;
@@ -313,8 +315,9 @@ module control_registers
       if (register_write) begin
         case (pointer[7:0])
           REG_CONTROL: begin
-            rx_enable   <= write_value[0];
-            dmwr_enable <= write_value[1];
+            rx_enable       <= write_value[0];
+            dmwr_enable     <= write_value[1];
+            be_check_enable <= write_value[2];
           end
           REG_MAX_PAYLOAD:       max_payload        <= write_value[2:0];
           REG_PASID_BASE:        pasid_base_field   <= write_value[19:6];
@@ -404,7 +407,7 @@ module control_registers
     if (!pointer[8]) begin
       case (pointer[7:0])
         REG_ID:                read_value = ID_VALUE;
-        REG_CONTROL:           read_value = {30'h0, dmwr_enable, rx_enable};
+        REG_CONTROL:           read_value = {29'h0, be_check_enable, dmwr_enable, rx_enable};
         REG_MAX_PAYLOAD:       read_value = {29'h0, max_payload};
         REG_PASID_BASE:        read_value = {12'h000, pasid_base_field, 6'h00};
         REG_PASID_ENABLE_LOW:  read_value = pasid_enable[31:0];

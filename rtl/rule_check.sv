@@ -8,6 +8,7 @@ module rule_check
   input  logic                         clk,
   input  logic                         rst_n,
   input  logic                         scan_en,
+  input  logic                         be_check_enable,
   input  logic                         decode_valid,
   input  logic [8:0]                   decode_index,
   input  logic [HDR_STATUS_LSB-1:0]    decode_header,
@@ -75,6 +76,10 @@ module rule_check
   logic        prefix_fault;
   logic        trailer_fault;
   logic        ohc_a_fault;
+  logic        first_be_contiguous;
+  logic        last_be_contiguous;
+  logic        order_checked;
+  logic        order_fault;
 
   always_comb begin
     case (max_payload)
@@ -107,6 +112,20 @@ module rule_check
   assign prefix_fault  = (prefix_count > 3'd4);
   assign trailer_fault = mac_trailer && !ohc_c_present;
   assign ohc_a_fault   = decode_io_config && !ohc_a_present;
+
+  // Byte-enable order, from 3 DWs on or at 2 DWs across a QW boundary. The
+  // enables implied without OHC-A always pass, so only OHC-A's are checked.
+  assign first_be_contiguous = (decode_header[HDR_OHC_A_LSB+3:HDR_OHC_A_LSB] == 4'b1111)
+                            || (decode_header[HDR_OHC_A_LSB+3:HDR_OHC_A_LSB] == 4'b1110)
+                            || (decode_header[HDR_OHC_A_LSB+3:HDR_OHC_A_LSB] == 4'b1100)
+                            || (decode_header[HDR_OHC_A_LSB+3:HDR_OHC_A_LSB] == 4'b1000);
+  assign last_be_contiguous  = (decode_header[HDR_OHC_A_LSB+7:HDR_OHC_A_LSB+4] == 4'b1111)
+                            || (decode_header[HDR_OHC_A_LSB+7:HDR_OHC_A_LSB+4] == 4'b0111)
+                            || (decode_header[HDR_OHC_A_LSB+7:HDR_OHC_A_LSB+4] == 4'b0011)
+                            || (decode_header[HDR_OHC_A_LSB+7:HDR_OHC_A_LSB+4] == 4'b0001);
+  assign order_checked       = !length_one && !(length_two && !decode_header[HDR_ADDRESS_LSB+2]);
+  assign order_fault         = be_check_enable && decode_memory && ohc_a_present && order_checked
+                            && !(first_be_contiguous && last_be_contiguous);
 
   // ---------------------------------------------------------------------------
   // Unsupported rules
@@ -142,8 +161,10 @@ module rule_check
       malformed_reason = MALFORMED_PREFIX_COUNT;
     else if (trailer_fault)
       malformed_reason = MALFORMED_TRAILER;
-    else
+    else if (ohc_a_fault)
       malformed_reason = MALFORMED_MISSING_OHC_A;
+    else
+      malformed_reason = MALFORMED_BYTE_ENABLE_ORDER;
   end
 
   always_comb begin
@@ -157,7 +178,8 @@ module rule_check
       unsupported_reason = UNSUPPORTED_STREAM;
   end
 
-  assign malformed   = length_fault | enable_fault | crossing_fault | prefix_fault | trailer_fault | ohc_a_fault;
+  assign malformed   = length_fault | enable_fault | crossing_fault | prefix_fault | trailer_fault | ohc_a_fault
+                     | order_fault;
   assign unsupported = decode_reserved | reserved_trailer | pasid_fault | stream_fault;
 
   always_comb begin

@@ -13,17 +13,18 @@ ir_drop_pct = 2.5
 top_layer        = "M7"
 top_supply_layer = "M7"
 
-# IR estimates at full rate for the SRAMs, and the monitor's draw from core VDD
+# IR estimates for the SRAMs at full rate, 2 and 3 mW at 1.0 GHz scaled to the
+# 1.1 GHz grade; the monitor's draw from core VDD is on its own clock
 [power.macro_mw]
-fakeregfile_64x64       = 2.0
-fakeregfile_128x64      = 3.0
+fakeregfile_64x64       = 2.2
+fakeregfile_128x64      = 3.3
 thermal_process_monitor = 0.8
 
-# Clocks
+# Clocks: core clock of the 1.1 GHz speed grade
 [[timing.clock]]
 name           = ["clk"]
 modes          = ["func"]
-period_ns      = 1.0
+period_ns      = 0.909
 uncertainty_ns = [0.010, 0.030]
 
 [[timing.clock]]
@@ -37,6 +38,9 @@ name           = ["*"]
 modes          = ["shift"]
 period_ns      = 10.0
 uncertainty_ns = [0.010, 0.030]
+
+# Port budgets stay those of the specification in ps: the neighbours' own
+# delays to and from the pins do not shrink with the faster clock
 
 # West edge: data link input, neighbour abuts
 [[timing.port]]

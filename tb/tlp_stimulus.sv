@@ -80,6 +80,7 @@ package tlp_stimulus;
   typedef struct {
     tlp_spec_t spec;
     longint    data_address;
+    int        setting;
   } intent_t;
 
   // ---------------------------------------------------------------------------
@@ -159,6 +160,7 @@ package tlp_stimulus;
     logic [7:0]  stream_base;
     logic [31:0] stream_enable;
     bit          dmwr_enable;
+    bit          be_order_enable;
 
     longint      payload_count;
     logic [31:0] stream[$];
@@ -175,8 +177,9 @@ package tlp_stimulus;
       pasid_enable  = '0;
       stream_base   = '0;
       stream_enable = '0;
-      dmwr_enable   = 0;
-      payload_count = 0;
+      dmwr_enable     = 0;
+      be_order_enable = 0;
+      payload_count   = 0;
       stream.delete();
       intents.delete();
     endfunction
@@ -199,7 +202,36 @@ package tlp_stimulus;
       last  = 4'(rng.range(1, 15));
       if (length == 1)
         return {4'h0, 4'(rng.below(16))};
+      if (be_order_enable) begin
+        first = 4'hF << first[1:0];
+        last  = 4'hF >> last[1:0];
+      end
       return {last, first};
+    endfunction
+
+    // Non-zero enables of which at least one is out of order
+    function logic [7:0] scattered_byte_enables();
+      logic [3:0] first;
+      logic [3:0] last;
+      do begin
+        first = 4'(rng.range(1, 15));
+        last  = 4'(rng.range(1, 15));
+      end while (first_be_ordered(first) && last_be_ordered(last));
+      return {last, first};
+    endfunction
+
+    // Address bit 2 set, still inside the 4 KB page for two DWs
+    function tlp_spec_t off_quadword(tlp_spec_t s);
+      logic [9:0] offset;
+      offset    = s.kind[5] ? s.dw3[11:2] : s.dw2[11:2];
+      offset[0] = 1'b1;
+      if (offset == 10'h3FF)
+        offset = 10'h3FD;
+      if (s.kind[5])
+        s.dw3[11:2] = offset;
+      else
+        s.dw2[11:2] = offset;
+      return s;
     endfunction
 
     function bit any_pasid();
@@ -535,10 +567,18 @@ package tlp_stimulus;
           length = rng.range(2, 16);
           s      = memory_request(0, four, length);
           s.ohc[0] = 1'b1;
-          s.ohc_a  = {s.ohc_a[31:8], rng.chance(50) ? {4'hF, 4'h0} : {4'h0, 4'hF}};
-          s.ohc_a[8] = 1'b0;
-          s.expect_status = STATUS_MALFORMED;
-          s.expect_reason = MALFORMED_BYTE_ENABLES;
+          if (be_order_enable && rng.chance(50)) begin
+            s.ohc_a = {s.ohc_a[31:9], 1'b0, scattered_byte_enables()};
+            if (length == 2)
+              s = off_quadword(s);
+            s.expect_status = STATUS_MALFORMED;
+            s.expect_reason = MALFORMED_BE_ORDER;
+          end else begin
+            s.ohc_a  = {s.ohc_a[31:8], rng.chance(50) ? {4'hF, 4'h0} : {4'h0, 4'hF}};
+            s.ohc_a[8] = 1'b0;
+            s.expect_status = STATUS_MALFORMED;
+            s.expect_reason = MALFORMED_BYTE_ENABLES;
+          end
         end
         2: begin
           four   = rng.chance(50);
@@ -676,6 +716,7 @@ package tlp_stimulus;
 
       intent.spec         = s;
       intent.data_address = payload_count;
+      intent.setting      = {be_order_enable, dmwr_enable};
       intents.push_back(intent);
       payload_count += spec_payload(s);
     endfunction

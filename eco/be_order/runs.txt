@@ -1,2 +1,0 @@
-- +test=dmwr
-+test=control_bits
