@@ -8,7 +8,6 @@ PICTURE_TOOL := QT_QPA_PLATFORM=offscreen openroad
 
 # Synthesis reads tools/synth.tcl; placement stages run one Tcl script each
 SYNTH_RUN = $(SYNTH_TOOL) tools/synth.tcl
-SPARE_MAP_RUN = $(SYNTH_TOOL) tools/spare_map.tcl
 PNR_RUN   = $(PNR_TOOL) -no_init -exit
 PICTURE_RUN = $(PICTURE_TOOL) -no_init -exit
 
@@ -19,8 +18,6 @@ TIMER_RUN = $(PICTURE_TOOL) -no_init -exit
 # Equivalence and simulation checks
 SIM_TOOL  := poppy
 EQUIV_RUN  = tools/equiv.sh
-EQUIV_ECO_HINTS = python3 tools/eco_hints.py
-EQUIV_CASE_RUN = tools/equiv_case.sh
 SIM_RUN    = $(SIM_TOOL) sim -nospecify --threads 4 --build-threads 4
 
 # Options of the router's own that the stage scripts take from a hook
