@@ -6,7 +6,7 @@
 # Clocks
 # =============================================================================
 
-create_clock -name clk     -period 1000  [get_ports clk]
+create_clock -name clk     -period 909   [get_ports clk]
 create_clock -name mon_clk -period 10000 [get_ports mon_clk]
 
 set_clock_uncertainty -setup 30 [all_clocks]
@@ -82,9 +82,9 @@ for {set chain 0} {$chain < 15} {incr chain} {
     lappend core_chain_outputs "scan_out\[$chain\]"
 }
 set_input_delay  {*}$core_clock    -min 0    $scan_inputs
-set_input_delay  {*}$core_clock    -max 400  $scan_inputs
+set_input_delay  {*}$core_clock    -max 364  $scan_inputs
 set_output_delay {*}$core_clock    -min 0    [get_ports $core_chain_outputs]
-set_output_delay {*}$core_clock    -max 400  [get_ports $core_chain_outputs]
+set_output_delay {*}$core_clock    -max 364  [get_ports $core_chain_outputs]
 set_output_delay {*}$monitor_clock -min 0    [get_ports {scan_out[15]}]
 set_output_delay {*}$monitor_clock -max 4000 [get_ports {scan_out[15]}]
 
@@ -97,7 +97,7 @@ set_output_delay {*}$monitor_clock -max 4000 [get_ports {scan_out[15]}]
 # domain's clock edge, and no hold or removal check.
 set_input_delay  {*}$core_clock    0 [get_ports rst_n]
 set_input_delay  {*}$monitor_clock 0 [get_ports mon_rst_n]
-set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_n mon_rst_n}]
+set_max_delay 909 -ignore_clock_latency -from [get_ports {rst_n mon_rst_n}]
 set_false_path -hold -from [get_ports {rst_n mon_rst_n}]
 
 # =============================================================================
@@ -107,7 +107,7 @@ set_false_path -hold -from [get_ports {rst_n mon_rst_n}]
 # The clocks are asynchronous. Every crossing ends in a two-flop synchronizer
 # or is a held word that a synchronized handshake qualifies, so each path keeps
 # a bound of one core cycle and no hold check.
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk]     -to [get_clocks mon_clk]
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks mon_clk] -to [get_clocks clk]
+set_max_delay 909 -ignore_clock_latency -from [get_clocks clk]     -to [get_clocks mon_clk]
+set_max_delay 909 -ignore_clock_latency -from [get_clocks mon_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk]     -to [get_clocks mon_clk]
 set_false_path -hold -from [get_clocks mon_clk] -to [get_clocks clk]

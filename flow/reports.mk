@@ -13,22 +13,28 @@ REPORT_TIMEOUT ?= 1800
 # =============================================================================
 
 # Setup at the slow corner and hold at the fast corner, in each mode, with
-# one session for each mode and corner
-CLASS_SESSIONS := func:SLOW func:FAST shift:SLOW shift:FAST
+# one session for each mode and corner. CLASS_DB names an earlier stage's
+# database, timed on estimated wires (CLASS_PARASITICS placement or global).
+CLASS_SESSIONS   ?= func:SLOW func:FAST shift:SLOW shift:FAST
+CLASS_DB         ?= $(BACKEND_DIR)/11_final.odb
+CLASS_PARASITICS ?= extract
+CLASS_DIR        ?= $(REPORTS_DIR)
+CLASS_THREADS    ?= $(FLOW_THREADS)
 
-path-classes: $(REPORTS_DIR)/path_classes.rpt
+path-classes: $(CLASS_DIR)/path_classes.rpt
 
-$(REPORTS_DIR)/path_classes.rpt: $(BACKEND_DIR)/11_final.odb scripts/path_classes.tcl scripts/path_classes.py \
-                                 $(FLOW_SDC) $(SHIFT_SDC)
-	@mkdir -p $(REPORTS_DIR)/logs
-	rm -f $(REPORTS_DIR)/path_classes*
+$(CLASS_DIR)/path_classes.rpt: $(CLASS_DB) scripts/path_classes.tcl scripts/path_classes.py \
+                               $(FLOW_SDC) $(SHIFT_SDC)
+	@mkdir -p $(CLASS_DIR)/logs
+	rm -f $(CLASS_DIR)/path_classes*
 	for session in $(CLASS_SESSIONS); do \
 	    mode=$${session%:*}; corner=$${session#*:}; \
-	    CLASS_MODE=$$mode CLASS_CORNER=$$corner CLASS_DIR=$(REPORTS_DIR) STAGE_INPUT=$< \
+	    CLASS_MODE=$$mode CLASS_CORNER=$$corner CLASS_DIR=$(CLASS_DIR) CLASS_PARASITICS=$(CLASS_PARASITICS) \
+	        STAGE_INPUT=$< FLOW_THREADS=$(CLASS_THREADS) \
 	        timeout $(REPORT_TIMEOUT) $(PNR_RUN) scripts/path_classes.tcl 2>&1 \
-	        | tee $(REPORTS_DIR)/logs/path_classes_$${mode}_$${corner}.log || exit 1; \
+	        | tee $(CLASS_DIR)/logs/path_classes_$${mode}_$${corner}.log || exit 1; \
 	done
-	python3 scripts/path_classes.py $(REPORTS_DIR) $<
+	python3 scripts/path_classes.py $(CLASS_DIR) $< $(CLASS_PARASITICS)
 
 # =============================================================================
 # Layout picture

@@ -20,15 +20,33 @@ read_db $::env(STAGE_INPUT)
 # Parasitics and constraints
 # =============================================================================
 
-set spef $class_dir/path_classes.spef
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $spef
-read_spef  $spef
+# A routed database is extracted. Earlier stages are timed on estimated
+# wires, and before the clock tree with ideal clocks.
+set parasitics [expr {[info exists ::env(CLASS_PARASITICS)] ? $::env(CLASS_PARASITICS) : "extract"}]
+switch $parasitics {
+    extract {
+        set spef $class_dir/path_classes.spef
+        extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+        write_spef $spef
+        read_spef  $spef
+        set ::clock_tree_built 1
+    }
+    global {
+        source $::env(PLATFORM_DIR)/setRC.tcl
+        estimate_parasitics -global_routing
+        set ::clock_tree_built 1
+    }
+    placement {
+        source $::env(PLATFORM_DIR)/setRC.tcl
+        estimate_parasitics -placement
+        set ::clock_tree_built 0
+    }
+    default { error "path_classes: unknown parasitics $parasitics" }
+}
 
 # The port budgets count from the registers' mean clock arrival, which is
 # taken when the SDC is read. The SDC therefore follows the parasitics, or the
 # reference register is chosen on unrouted clock nets.
-set ::clock_tree_built 1
 read_sdc $sdc
 
 # =============================================================================
@@ -79,6 +97,9 @@ if {$mode eq "func"} {
                                                     [list {setup hold} -to $cfg_outputs]]
     lappend classes "Register to register"    [list [list {setup hold} -from [all_registers -clock_pins] \
                                                                         -to [all_registers -data_pins]]]
+
+    # The one-cycle carry of the boundary search, stage 1 to stage 2
+    lappend classes "Boundary carry"          [list [list {setup hold} -to [named_pins {u_boundary_search.carry_*/D}]]]
 
     # Write pins are captured by wclk, the read address and enable by rclk,
     # which also launches the read data
