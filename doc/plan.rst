@@ -14,7 +14,7 @@ endpoint. It takes the TLP stream from the data link layer as 512-bit beats,
 finds every TLP boundary from the headers alone, expands each header to a
 192-bit internal format with a status tag, packs the payload into an 8 KB data
 buffer and hands headers and payload to the host interface on the east edge.
-It is one flat block in ASAP7 (top module ``acanthus_tlp``) clocked at 1.0 GHz,
+It is one flat block in ASAP7 (top module ``acanthus_tlp``) clocked at 1.1 GHz,
 with about 50,000 cells, twenty register-file macros and one hard thermal and
 process monitor.
 
@@ -489,7 +489,7 @@ timing is derated by 10% and figures that depend on them are estimates.
    =========  =========  =====================================================
    Clock      Frequency  Source and use
    =========  =========  =====================================================
-   clk        1.0 GHz    west edge at mid-height, all logic except the monitor
+   clk        1.1 GHz    west edge at mid-height, all logic except the monitor
    mon_clk    100 MHz    south edge below the monitor, asynchronous to clk
    =========  =========  =====================================================
 
@@ -671,3 +671,151 @@ runs 9 to 11).
 Releases 1.0 and 1.1 are rebuilt from commit 69f0477. ``make signoff`` there
 rebuilds the 1.0 layout to the GDS, makes release 1.1 on it and signs off
 both.
+
+13. Release 1.4, the 1.1 GHz speed grade
+========================================
+
+13.1 What is kept
+-----------------
+
+Release 1.4 is the function of release 1.3 closed with ``clk`` at 0.909 ns
+(1.1 GHz) at the slow corner. The registers, ports, ``ID`` (0x41430103) and
+the cycle behaviour at every port stay those of release 1.3 (*acanthus-tlp
+interface*, Sections 2.1 and 2.2): a header reaches the pins exactly 9 cycles
+after its beat with the store empty, the committed pointer within 8, a row
+read in exactly 3, the boundary carry in one cycle, and both ready inputs are
+unregistered. No pipeline stage is added on any of these paths. The outline,
+every pin's side and position, the monitor's place and keep-out, the 20
+register files and the five lanes also stay, so that the abstract of release
+1.4 equals that of release 1.3. The layout is new on all layers.
+
+The port budgets stay in picoseconds, because the neighbours' delays to and
+from the pins do not shrink with the clock. At 909 ps less 30 ps of
+uncertainty, the block keeps the internal time below for each edge.
+
+.. table:: Internal time of the port paths at 0.909 ns
+
+   ============  ===========  ==============  ==============
+   Edge          Budget (ps)  Left, 1.0 GHz   Left, 1.1 GHz
+   ============  ===========  ==============  ==============
+   West          400          570 ps          479 ps
+   East          550          420 ps          329 ps
+   North         500          470 ps          379 ps
+   ============  ===========  ==============  ==============
+
+The register files' full-rate power for the drop becomes 2.2 mW (64x64) and
+3.3 mW (128x64). The functional SDC bounds the reset and crossing paths by
+one core cycle, now 909 ps, and times the scan ports in functional mode at
+364 ps, 40% of the period.
+
+13.2 Starting point
+-------------------
+
+Run 23 synthesized the release 1.3 function at 0.909 ns and laid it out on the
+release 1.2 floorplan and flow, through global route with its repair, with
+scan flops, clock gates, 5% OCV and the uncertainty in. Its path classes
+(``make path-classes`` on the global-route database, wires estimated from the
+global routes) are compared below with run 21, the layout of release 1.2 at
+1.0 GHz, and with the estimate that subtracts 91 ps from run 21. The boundary
+carry (``carry_*`` of the boundary search, stage 1 into stage 2) is a class
+of its own. Setup is at the slow corner, hold at the fast corner.
+
+.. table:: Slack by path class before any fix (ps)
+
+   =====================  ==============  ========  ==============  ==========================================
+   Class                  Run 21, 1.0     Estimate  Run 23, 0.909   Worst setup path in run 23
+   =====================  ==============  ========  ==============  ==========================================
+   West inputs            +213.6, +10.0   +123      +252.8, +7.2    ``dl_data`` to the input register
+   West output            +109.7, +78.5   +19       +55.9, +132.9   ``dl_ready``
+   East inputs            +11.0, +14.6    -80       -17.7, +6.6     ``host_hdr_ready`` to a lane's clock gate
+   East outputs           +45.9, +44.2    -45       +12.8, +35.7    lane register to ``host_hdr_data``
+   North streams          +101.3, +20.1   +10       +46.5, +13.9    ``cfg_cmd_data`` to the reply register
+   Register to register   +40.5, +10.2    -50       +11.5, +5.0     into ``carry_at_or_after``
+   Boundary carry         +34.4 (run 17)  -57       +11.5, +33.4    into ``carry_at_or_after``
+   Register-file write    +51.8, +17.3    -39       +39.9, +7.4     lane header into a bank's write data
+   Register-file read     +11.0, +10.2    -80       -9.1, +6.6      ``host_hdr_ready`` to a bank's read address
+   Crossings              +599.8, +28.6   n/a       +467.2, +25.8
+   Scan shift             +4,694.7, +10.2 n/a       +4,659.4, +5.0
+   =====================  ==============  ========  ==============  ==========================================
+
+The estimate took the paths of run 21 as they were. Synthesis at 0.909 ns
+built faster logic on them (49,426 cells against 48,040 for release 1.3),
+and repair at placement, after the tree and on the global routes recovered
+most of the rest, so that only the two classes that start at
+``host_hdr_ready`` fail. The worst total is -19.4 ps (TNS -165 ps) after
+repair on the global routes. The cell area is 9,259 um2 and the SLVT share
+8.0% at placement, and hold repair placed 915 delay cells.
+
+13.3 Fixes by class
+-------------------
+
+Both failing paths start at ``host_hdr_ready``, which arrives 550 ps after the
+mean clock edge and fans out to the 84 read address and enable pins of the
+header store, the four output lane gates and the read-side counters. Each
+fix below acts at the cause and adds no stage.
+
+.. table:: Fix of each class and its cost
+
+   =====================  ================================================  ==============================================
+   Class                  Cause and fix                                     Cost
+   =====================  ================================================  ==============================================
+   East inputs            Each output lane has one clock gate for 192       12 more clock gates (about 4 um2), four copies
+                          flops, so the tree puts the gate about 140 ps     of each lane's load select, no hold cells, no
+                          ahead of its registers, and the gate's enable     change of clock power at the registers
+                          from ``host_hdr_ready`` must meet the early
+                          edge. Each lane gets four gates of 48 flops,
+                          each with its own copy of the load select, so
+                          that every gate sits one buffer level deeper
+                          in the tree (clock arrival).
+   Register-file read     The ready selects ``consumed`` of each bank,      Two incremented read entries per bank in place
+                          and the read address and enable follow through   of one, about 60 cells, no hold cells
+                          the increment. Both addresses and both enables
+                          are prepared from registers, and the ready is
+                          the last select before the macro pins
+                          (restructuring).
+   Boundary carry         Met by 11.5 ps. Stage-1 and stage-2 registers     none planned
+                          stay placed together; if routing takes the
+                          margin, the carry's last gates go to faster Vt
+                          within the SLVT budget.
+   East outputs           Met by 12.8 ps, the lane registers placed         none planned
+                          near the east pins. Watched after routing.
+   Register-file write    Met at both corners with the write clocks 40 ps   none
+                          ahead of the registers at the fast corner
+                          (47.8 to 50.6 ps at the slow corner). The offset
+                          was derived again at 0.909 ns and stays, for
+                          both stores: setup keeps +39.9 ps and hold
+                          +7.4 ps, with no padding on write pins.
+   =====================  ================================================  ==============================================
+
+Timing repair keeps its margins (20 ps at global route, hold padding only
+where 5 ps of setup remains), and Vt swaps are left to the repair, within the
+budget below.
+
+13.4 Budgets
+------------
+
+The budgets of the grade are derived from release 1.3 (sign-off run S27) and
+stand as goals in the sign-off configuration.
+
+.. table:: Budgets of release 1.4
+
+   ======================  ============  ==========  ==============================================
+   Figure                  Release 1.3   Budget      Derivation
+   ======================  ============  ==========  ==============================================
+   Cell area, spares in    9,169.5 um2   9,650 um2   +1.0% from synthesis at 0.909 ns, +4.0% for
+                                                     upsizing and hold cells at the shorter period
+   Total power, typical    78.603 mW     87.6 mW     register files 2.2 and 3.3 mW (+4.8 mW), logic
+                                                     27.04 mW scaled by 1.1 and 5% for upsizing
+                                                     (+4.2 mW)
+   SLVT share of cells     10.5%         15%         limit 25%; run 23 placed 8.0%
+   Hold cells              814           2,500       of which at most 800 at scan inputs
+   Drop at monitor pins    0.41%         1.0%        specification
+   ======================  ============  ==========  ==============================================
+
+13.5 Freeze
+-----------
+
+The RTL of release 1.4 is frozen after the first routed pass at 0.909 ns.
+A later RTL change needs a reason from a sign-off report, a review finding or
+a failing test, and each RTL change for timing names the path that called
+for it with its slack before and after (run records from run 23 on).
