@@ -241,9 +241,9 @@ and the other findings stand as the table says.
          never clears the bit, and a
          ``CONTROL`` write with no header in
          lane 4 in that cycle is lost
-   Q2    Lane 4 ``hdr_data[191]`` misses setup   serious   Place each lane's gates in the groups beside  open, listed in
-         by 432.9 ps at the slow corner, where             its rule flops, time the placement against    ``signoff/pending`` (sign-
-         1.2 had 137.0 ps. Behind the 4 KB                 the 1.2 required times, and write no patch    off run 18)
+   Q2    Lane 4 ``hdr_data[191]`` misses setup   serious   Place each lane's gates in the groups beside  sign-off runs S26 and S27
+         by 432.9 ps at the slow corner, where             its rule flops, time the placement against    (slack passed, +14.9 ps),
+         1.2 had 137.0 ps. Behind the 4 KB                 the 1.2 required times, and write no patch    run E5
          crossing status the new gates run east            with negative estimated slack
          from group g27 to g28 and back west to
          g25, with slews up to 238 ps. The
@@ -255,9 +255,9 @@ and the other findings stand as the table says.
          on ``_023608_`` at 1,055.2 ps), so the            measured arrival
          spare mapping shows 195.7 ps of slack
          at ``out_4`` where about 40 ps remain
-   Q4    ``spare_g20_inv_1`` (an INVx1) inverts  serious   One inverter per lane from free spares near   open, listed in
-         the new flop's output for all five                that lane, the flop in a group central to     ``signoff/pending`` (sign-
-         lanes and drives six pins in groups               its loads, and the electrical report read     off run 18)
+   Q4    ``spare_g20_inv_1`` (an INVx1) inverts  serious   One inverter per lane from free spares near   sign-off runs S26 and S27
+         the new flop's output for all five                that lane, the flop in a group central to     (electrical passed), run
+         lanes and drives six pins in groups               its loads, and the electrical report read     E5
          g15, g20, g21, g30, g31 and lane2,                before a patch is accepted
          spread over 39 by 81 um, at slews of
          484 to 491 ps against the 320 ps
