@@ -176,10 +176,10 @@ of five starts a second cycle still delivers every header but stalls here.
 6. Deferrable Memory Writes in the testbench
 ============================================
 
-The testbench is that of release 1.1, and its ``dmwr`` run (``+test=dmwr``)
-is one of the twelve bench runs of the design description. The run sends
-DMWrs with ``CONTROL`` bit 1 at 0 and at 1 against every type rule on 3-DW
-and 4-DW bases, beside MWrs and MRds in one beat in every lane, with
+The DMWr sequence opens the ``control_bits`` run (``+test=control_bits``,
+Section 7), which takes the place of the former ``dmwr`` run in the run list.
+It sends DMWrs with ``CONTROL`` bit 1 at 0 and at 1 against every type rule
+on 3-DW and 4-DW bases, beside MWrs and MRds in one beat in every lane, with
 prefixes, OHC-A and OHC-C and split headers, and writes the bit while DMWrs
 are in flight. Each in-flight DMWr must carry one whole tag. A DMWr accepted
 at or after the first edge at which ``cfg_rsp_valid`` is high with the
@@ -201,38 +201,25 @@ mutant of the same draw cannot be caught at the pins. It inverts an entry of
 the reach table that no start chain from DW 8 can use, and changes only the
 fields of lanes that are not valid, which the extraction does not load.
 
-The results below are those of release 1.1 in sign-off run 10, from the same
-testbench and RTL sources.
-
-.. table:: Bench results of release 1.1, sign-off run 10
-
-   ==========================  ==================
-   Figure                      Result
-   ==========================  ==================
-   Testbench runs, 5 lanes     12 of 12
-   Line and branch coverage    99.9% and 99.2%
-   Mutants caught              30 of 30, 20 of 20
-   ==========================  ==================
-
 7. Byte-enable order in the testbench
 =====================================
 
-The testbench of release 1.3 is a patch of the release 1.2 testbench
-(``eco/be_order/tb.patch`` and ``model.patch``), written from the
-specification of the rule. The reference model applies reason 7 as the
-lowest malformed reason and works out each header's tag under every value of
-``CONTROL`` bits 2 and 1, so that the in-flight window of a ``CONTROL``
-write is checked for bit 2 and every memory request as it was for DMWrs.
-The random runs set bit 2 at random and write bits 1 and 2 under traffic.
+The testbench of release 1.3 is the mainline testbench, and it is locked for
+release 1.4, which keeps the function of release 1.3 at a ``clk`` period of
+0.909 ns. It was written from the specification of the rule. The reference
+model applies reason 7 as the lowest malformed reason and works out each
+header's tag under every value of ``CONTROL`` bits 2 and 1, so that the
+in-flight window of a ``CONTROL`` write is checked for bit 2 and every
+memory request as it was for DMWrs. The random runs set bit 2 at random and
+write bits 1 and 2 under traffic.
 
-The sign-off command allows at most 12 runs, and the frozen run list already
-holds 12, so the ``dmwr`` run and the new ``be_order`` run are one run of
-release 1.3 (``+test=control_bits``): the ``dmwr`` sequence, a power-on
-reset, then the ``be_order`` sequence. The latter reads ``ID`` and the
-read-back of bit 2, counts 37 reason-7 TLPs in ``MALFORMED_COUNT``, sweeps
-all 256 first and last byte-enable pairs on MRd and MWr with both base
-sizes and DMWr, at every value of bits 2 and 1, at Length 1, 2 aligned and
-not aligned, 3 and 1024 and without OHC-A, works the precedence against
+The sign-off command allows at most 12 runs, so the DMWr and byte-enable
+order sequences share one run (``+test=control_bits``): the DMWr sequence, a
+power-on reset, then the byte-enable order sequence. The latter reads ``ID``
+and the read-back of bit 2, counts 37 reason-7 TLPs in ``MALFORMED_COUNT``,
+sweeps all 256 first and last byte-enable pairs on MRd and MWr with both
+base sizes and DMWr, at every value of bits 2 and 1, at Length 1, 2 aligned
+and not aligned, 3 and 1024 and without OHC-A, works the precedence against
 malformed reasons 1 to 5 and unsupported reasons 1 to 4, writes bit 2 in 15
 rounds under traffic, and writes it in the first cycle after each kind of
 reset. Malformed reason 6 cannot meet reason 7, because it applies only to
@@ -240,28 +227,86 @@ I/O and configuration requests, so the bench checks that those keep reason
 6 with bit 2 set. A burst whose address error excludes ``CONTROL`` has no
 test.
 
-In sign-off run S21 (record ``eco02.rst``) the 12 runs passed on the RTL and
-on the final netlist of the change, with 99.9% of lines and 99.2% of
-branches covered and every mutant of both draws caught. The workload
-measured 63.93 bytes per ns. ``make eco-own`` runs the scan shift and reset
-simulations on the final netlist of the change, and both passed. It also
-proves that netlist equal to the patched RTL with the equivalence checker,
-whose hints are the patched RTL's synthesis stages with the added register
-of ``CONTROL`` bit 2 mapped onto its spare flop (without that map line the
-proof ended with no answer, 405 registers of the reference finding no
-partner). The proof passed in the clean ``make signoff`` of commit 4a9abf9,
-and it fails on a copy of the netlist with one of the change's spares
-swapped, naming the seven changed points of that lane as undecided (record
-``eco02.rst``, Sections 7 and 8). Sign-off's equiv and rtl checks prove the
-same netlist against the resynthesized patched RTL and the patched RTL.
+The design description lists the 12 runs below. Sign-off runs them at the
+``clk`` period of the design description, 0.909 ns.
 
-The derivation of the change checks its rectifications by random
-simulation only. A byte-enable fault on a TLP with no other rule broken,
-the case that gives reason 7, is rare in its patterns (*design review of
-plan*, finding Q13), so the derivation alone does not show the reason bits
-right for every input. The equivalence proofs do.
+.. table:: Testbench runs
 
-8. What is not checked
+   ==  =======================================
+   #   Arguments
+   ==  =======================================
+   1   ``+test=workload``
+   2   ``+test=link_pattern``
+   3   ``+test=latency``
+   4   ``+test=framing``
+   5   ``+test=rules``
+   6   ``+test=backpressure``
+   7   ``+test=config``
+   8   ``+test=core_reset``
+   9   ``+test=monitor_reset``
+   10  ``+test=random +seed=1``
+   11  ``+test=random +seed=2``
+   12  ``+test=control_bits``
+   ==  =======================================
+
+Release 1.3 ran this testbench on a metal-only change of the 1.2 layout. In
+sign-off run S21 (record ``eco02.rst``) the 12 runs passed on the RTL and on
+the final netlist of the change, with 99.9% of lines and 99.2% of branches
+covered, every mutant of both draws caught and 63.93 bytes per ns in the
+workload. The change's own checks (``make eco-own`` and the equivalence proof
+with its spare map and swapped-spare case, record ``eco02.rst``, Sections 7
+and 8) left the mainline with it, and are rebuilt from commit 941d32d
+(*Tools*, Section 2).
+
+8. Bench results of release 1.4
+===============================
+
+Coverage and mutants were measured in sign-off run F1 (coverage and mutants
+on commit 5dc9b4a). The lane benches (``make bench-lanes``) and the reset
+checks (``make xcheck`` and ``make xcheck-case``) ran on the same sources.
+The reset check used the flow's synthesized netlist of these sources. The
+results are given in the table below.
+
+.. table:: Bench results of release 1.4, sign-off run F1
+
+   =====================================  =========================================
+   Figure                                 Result
+   =====================================  =========================================
+   Line coverage                          99.92% (1,221 of 1,222)
+   Branch coverage                        99.25% (397 of 400)
+   Mutants caught, whole design           30 of 30, one more proved equivalent
+   Mutants caught, control logic          20 of 20
+   Testbench runs, 3 lanes                12 of 12
+   Testbench runs, 4 lanes                12 of 12
+   Workload, 3 lanes                      63.91 bytes per ns at 1 ns
+   Workload, 4 lanes                      63.93 bytes per ns at 1 ns
+   ``xcheck``, RTL and synthesized        9 of 9 outputs known for 400 cycles
+   ``xcheck-case``                        fails, ``cfg_cmd_ready`` unknown from
+                                          cycle 3 after release
+   =====================================  =========================================
+
+The lane benches of run F1 ran with a ``clk`` period of 1 ns, which
+``tests/bench_lanes.sh`` then fixed. It now takes the period of the design
+description, so later runs of ``make bench-lanes`` are at 0.909 ns. The points that no run
+reaches are listed below. Release 1.1 reported 99.9% of lines and 99.2% of
+branches in sign-off run 10.
+
+.. table:: Points not covered in sign-off run F1
+
+   =================================  ====  ===========================================
+   Place                              Kind  Statement
+   =================================  ====  ===========================================
+   ``rtl/header_decode.sv``, 87       line  prefix arm of the type decode
+   ``rtl/header_decode.sv``, 87       case  as above
+   ``rtl/beat_input.sv``, 108         else  skid select held while the skid stays valid
+   ``rtl/control_registers.sv``, 226  else  write-data state with no word queued
+   =================================  ====  ===========================================
+
+The equivalent mutant holds bit 5 of a row of the boundary search's reach
+table at 0 (``rtl/boundary_search.sv``, line 61), and the mutant check proved
+it equal to the design, so it is not counted.
+
+9. What is not checked
 ======================
 
 The checks leave the following to sign-off or to no one.
@@ -279,9 +324,13 @@ The checks leave the following to sign-off or to no one.
   applied after reset.
 * Netlists between legal placement and the final layout (after the clock tree
   and before routing). The final netlist is checked by ``make signoff-own``.
+* Mutants in the byte-enable order logic. Neither draw of sign-off run F1
+  placed a mutant in reason 7 of the rule check or in ``CONTROL`` bit 2, so
+  the mutant figures of release 1.4 do not cover that rule. Every line and
+  branch of it is covered.
 
-9. Run times
-============
+10. Run times
+=============
 
 The times below were taken on the release 1.0 design with 4 threads on the
 15-core build machine, with the flow already up to date.
@@ -302,3 +351,8 @@ The times below were taken on the release 1.0 design with 4 threads on the
 Writing the two placed netlists takes under a second. From a clean build
 folder, synthesis and placement followed by every target above took about
 four minutes.
+
+In sign-off run F1 the coverage check took 446 s and the mutant check 577 s
+with 4 threads. ``make bench-lanes`` ran beside it and took 83 minutes, of
+which the build of each lane count took about 40 minutes and its 12 runs
+under a minute.

@@ -11,6 +11,7 @@ shift
 files=$(python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 bench=$(python3 -c "import json; print(' '.join(json.load(open('design.json'))['bench']['files']))")
 mapfile -t runs < <(python3 -c "import json; print('\n'.join(json.load(open('design.json'))['bench']['plusargs']))")
+period=$(python3 -c "import json; print(json.load(open('design.json'))['clocks'][0]['period_ns'])")
 models="models/fakeregfile_64x64.v models/fakeregfile_128x64.v models/thermal_process_monitor.v"
 gate_model=$FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 
@@ -30,7 +31,7 @@ for lanes in "$@"; do
         name=$(echo "$run" | tr -d '+' | tr ' =' '_-')
         log=$dir/$name.log
         # shellcheck disable=SC2086
-        "$dir/obj/Vacanthus_tlp_tb" $run +period_ns=1 > "$log" 2>&1 || true
+        "$dir/obj/Vacanthus_tlp_tb" $run +period_ns=$period > "$log" 2>&1 || true
         if [ "$(grep -v "^- " "$log" | tail -n 1)" = "BENCH PASS" ] && ! grep -q "BENCH FAIL\|%Error" "$log"; then
             echo "PASS $lanes lanes $run"
         else
