@@ -409,3 +409,165 @@ stand as the table above gives them.
          ``ENGINE_STATUS``, so a status reply
          never carries ``ID`` bit 1
    ====  ======================================  ========  ============================================  ==========================
+
+2. Release 1.4, the 1.1 GHz speed grade
+=======================================
+
+The plan of release 1.4 (specification, Section 13) was read by a reviewer
+who had no part in it, before any RTL change of the speed grade. It was read
+against the interface specification (Sections 2 and 5), the locked testbench
+and its latency checks, the layout of release 1.2 (run 21), the path classes
+of run 23 at 0.909 ns, the RTL of the header store, the clock-tree stage
+with its settings, and the locked limits. The cases were worked from these
+sources and from short simulations and trial syntheses outside the project.
+No layout or sign-off job was run.
+
+Cycle behaviour, resets, static drop, power and hold cells were worked and
+found sound. Both header-store fixes were written into a copy of the RTL and
+simulated beside the present store for 1.2 million cycles, with 1,166 core
+resets at every phase of the clock and ``host_hdr_ready`` changed within the
+cycle, and for 63,000 cycles in four-state simulation, 3,000 of them with
+the ready unknown before the first reset. ``host_hdr_valid``,
+``host_hdr_data``, ``hdr_taken`` and the occupancy agreed in every cycle,
+while a store with one select swapped differed from cycle 11 on. All 12
+testbench runs at 0.909 ns gave the same results on both RTLs (70.33 bytes
+per ns, latency 9 cycles nominal and 11 at worst), the core and monitor
+reset runs included. The trim request is held off for 58.2 ns after a core
+reset, still more than four ``mon_clk`` periods. The internal times of
+Section 13.1 are right (479, 329 and 379 ps). Scaling every current of
+release 1.3 by 1.155 bounds the static drop at 1.34% on VDD and 0.47% at the
+monitor's pins, and VSS at 0.98% from the 0.85% of release 1.2, against
+limits of 2.5% and 1.0%. The power budget is derived correctly. Its 27.04 mW
+of logic is the clock, sequential and combinational power, most of the
+other 2.76 mW of the macro group is the leakage of the register files (20
+times 128.9 uW), which does not scale with the clock, and 78.603 + 4.8 +
+4.19 mW gives 87.59 mW, with no reserve beyond the 5% for upsizing. Run 23
+holds 961 hold cells after global route, 78 of them at scan inputs and none
+at register-file write pins, well inside 2,500 and 800.
+
+The table gives the findings. S1 to S6 come from an earlier read of the plan
+and keep its facts, and S7 to S11 were found in this one. The last column
+names the testbench run, path class, sign-off check or own script that
+covers each.
+
+.. table:: Findings on release 1.4
+
+   ====  ======================================  ========  ============================================  ==========================
+   ID    Failing case                            Severity  Fix                                           Covered by
+   ====  ======================================  ========  ============================================  ==========================
+   S1    Port budgets given as shares of the     serious   The budgets stay 400, 550 and 500 ps in the   sign-off slack and port
+         period (40, 55 and 50%) would let the             limits, and the plan's table is redone at     checks at 0.909 ns, path
+         SDC take 36.4, 50.0 and 45.5 ps from              those figures                                 classes before and after
+         the neighbours, whose clock-to-output                                                           each fix
+         and wire delays do not shrink with the
+         clock. With ``host_hdr_ready`` at 550
+         ps the read-address path is at about
+         -80 ps, not -30 ps, and the east
+         outputs at about -45 ps, not +5 ps
+   S2    A pipeline stage on the header path     serious   No stage is added on the header,              latency, with the bench's
+         puts an isolated header on the pins               payload-commit or row-read paths. The fixes   pointer and row-read
+         after 10 cycles. The testbench                    are retiming across existing registers, late  checks
+         requires exactly 9, the committed                 selects, placement, clock arrival and Vt
+         pointer within 8 and a row read in
+         exactly 3, as the interface
+         specification states (Sections 2.1 and
+         2.2)
+   S3    The register-file write class, +51.8    serious   The class has its own fix and cost in the     path classes,
+         ps at 1.0 GHz, becomes about -39 ps,              plan. The offsets are derived again at 0.909  ``scripts/hold_cells.py``,
+         and the write-clock offset of release             ns, for each store separately where they      sign-off slack at SS and
+         1.2 (65 to 68 ps early at SS, 40 ps at            differ, and hold is padded only where setup   FF
+         FF) was thought to have no value that             pays for it, within 2,500 hold cells
+         meets setup and hold at 0.909 ns
+   S4    The one-cycle boundary carry            serious   The stage-2 endpoints are a path class of     path classes with the
+         (``carry_at_or_after``, +34.4 ps in               their own, with an estimate and a fix before  carry as its own class,
+         run 17) becomes about -57 ps and may              any RTL change                                latency, framing
+         not take a stage
+   S5    The testbench takes its period from     serious   The design description gives ``clk`` 0.909    bench figure of accepted
+         the design description, to which                  ns and the run list carries no period. Lock,  bytes per ns at 0.909 ns
+         sign-off appends ``+period_ns``. With             design and bench pass, with 70.33 bytes per   (workload)
+         a period in the run list no run                   ns
+         applies the design's clock, and
+         without a change every run is at 1.0
+         ns, so the throughput at 1.1 GHz is
+         never measured
+   S6    The functional SDC bounded the reset    minor     The bounds and the text follow the period of  sign-off sdc and crossings
+         and crossing paths at 1,000 ps,                   the grade                                     checks
+         described as one core cycle, and the
+         interface specification gave 1.0 GHz
+   S7    With the ready as the last read         serious   Judge every read pin against both ends of     path class register-file
+         select, its short path misses the                 its window before the change. Either keep     read at SS and FF
+         macros' hold. The read enable of bank             the present select and move the read clocks   together,
+         0 slice 2 has +6.6 ps at FF with 90.9             later by the missing setup, which moves       ``scripts/hold_cells.py``
+         ps from the pin, and it needs at least            setup and hold alike on the same pins, or     (cells on the ready's
+         84.2 ps (read clock at 176.2 ps, 10 ps            keep the new select, and in both cases pad    nets), sign-off slack
+         of uncertainty and 50 ps of hold,                 only behind the split of each bank, never on
+         against the reference at 152.0 ps).               the net that every path from the ready
+         The fix takes one select level off                shares. The cells and their setup cost go
+         that path, and each of the two gates              into the plan
+         there behind the ready's inverter
+         takes about 20 ps (AND2x6 20.9 ps,
+         AO22x2 19.7 ps), so hold falls to
+         about -13 ps. At the SS to FF delay
+         ratio of these cells (about 2.1), 18
+         ps of padding costs about 38 ps at SS,
+         nearly the 42 ps that the removed
+         level gains, on every path that shares
+         the pad. Setup is limited to 232.2 ps
+         from the pin (``raddr_in[5]`` of bank
+         3). The repair pads no path with less
+         than 5 ps of setup. The plan names no
+         hold cells for this fix
+   S8    The four copies of a lane's load        minor     Hold the copies as the clock gates are held,  path class east inputs, a
+         select become one net in synthesis.               with a select cell under dont_touch beside    count of gate enables in
+         Four gates of 48 flops, each enabled              each gate, and check in the synthesized       the synthesized netlist
+         by its own ``host_hdr_ready ? take :              netlist that each of the 16 gates has an
+         hold``, with the gates held as in the             enable of its own
+         flow, were synthesized with the flow's
+         cells and settings. All four enable
+         pins were then driven by one cell (net
+         ``_0198_``), so the ready still meets
+         one select per lane, which also drives
+         the wire to four gates
+   S9    Repair may size the smaller lane gates  minor     Bar the ``ICG*DC`` cells in synthesis and in  path class east inputs,
+         to the kit's DC clock gates, which the            every repair, and name the bar in the cost    cell lists of synthesis
+         committed list of barred cells allows.            of the fix                                    and layout
+         Their enable setup at SS is 108 to 117
+         ps (RVT, 20 ps of data slew), against
+         62 to 66 ps for ICGx1 to ICGx5, which
+         takes back about 50 ps of the enable's
+         time
+   S10   The write-class figures (setup +39.9    minor     The plan states the offsets at which its      write-clock offset report
+         ps, hold +7.4 ps) are those of write              figures were taken. The stage measures the    of the clock-tree stage,
+         clocks 28.7 to 32.8 ps ahead at FF and            error again after legalization and stops      path class register-file
+         47.8 to 50.6 ps at SS in run 23, not              outside the tolerance, and the class is       write,
+         of the 40 ps offset that the plan                 judged at the offset that was built           ``scripts/hold_cells.py``
+         names (65 to 68 ps at SS in release                                                             (no cell at write pins)
+         1.2). The clock-tree stage printed 4.8
+         ps from the offset, a figure taken
+         before its last legalization, and it
+         only warns beyond 10 ps. At the offset
+         itself, write setup falls by about 17
+         ps at SS and hold rises by about 9 ps.
+         A branch about 7 ps later than that of
+         run 23 leaves no hold at
+         ``wdata_in[40]`` of data column 0,
+         which is then padded
+   S11   Three starting figures of the budgets   minor     Count each figure of a budget as sign-off     ``scripts/vt_share.py``
+         are counted otherwise than sign-off               does, at the stage that is compared, with     without tap cells,
+         counts them. The SLVT share of 8.0%               tap cells left out of the SLVT share, and     sign-off goals (cell
+         includes the 4,608 tap cells (62,647              give the headroom from global route (312.2    area),
+         cells), where the 10.5% of release 1.3            um2 of area, 2.7 points of SLVT)              ``scripts/hold_cells.py``
+         leaves them out (58,234 placed cells).
+         Counted alike, run 23 has 8.6% at
+         placement and 12.3% after the
+         global-route repair (60,270 cells), so
+         2.7 points of the 15% budget remain
+         for routing, the ECO repair and the Vt
+         of the carry. The cell area of 9,259
+         um2 matches no stage, where sign-off's
+         measure (taps, fill and decaps left
+         out) gives 9,007.2 um2 placed and
+         9,337.8 um2 after global route. The
+         hold cells are 891 after the tree and
+         961 after global route, not 915
+   ====  ======================================  ========  ============================================  ==========================
