@@ -320,21 +320,27 @@ module header_store
   // Output lanes
   // ---------------------------------------------------------------------------
   for (genvar j = 0; j < 4; j++) begin : g_lane
-    logic         lane_clk;
     logic [191:0] lane_next;
     logic [191:0] lane_data;
 
-    clock_gate u_gate (
-      .clk         (clk),
-      .enable      (out_load[j]),
-      .test_enable (scan_en),
-      .gated_clk   (lane_clk)
-    );
-
     assign lane_next = read_data[2'(rotation + 2'(j))];
 
-    always_ff @(posedge lane_clk) begin
-      lane_data <= lane_next;
+    // A gate for every 48 bits. With one gate for the whole lane, the tree
+    // put it about 140 ps ahead of its registers, and the enable from
+    // host_hdr_ready missed that early edge.
+    for (genvar q = 0; q < 4; q++) begin : g_quarter
+      logic quarter_clk;
+
+      clock_gate u_gate (
+        .clk         (clk),
+        .enable      (out_load[j]),
+        .test_enable (scan_en),
+        .gated_clk   (quarter_clk)
+      );
+
+      always_ff @(posedge quarter_clk) begin
+        lane_data[48*q+47:48*q] <= lane_next[48*q+47:48*q];
+      end
     end
 
     assign host_hdr_data[192*j+191:192*j] = lane_data;
