@@ -41,15 +41,21 @@ CELL_LEFS       := $(LEF_DIR)/asap7sc7p5t_28_R_1x_220121a.lef $(LEF_DIR)/asap7sc
 MACRO_LEFS      := $(LEF_DIR)/fakeregfile_64x64.lef $(LEF_DIR)/fakeregfile_128x64.lef \
                    views/thermal_process_monitor.lef
 
-# The kit's small cells crowd pin access
-DONT_USE_CELLS  := *x1p*_ASAP7* *xp*_ASAP7*
+# The kit's small cells crowd pin access. The DC clock gates need about 117 ps
+# of enable setup at the slow corner, twice that of the others (run 24).
+DONT_USE_CELLS  := *x1p*_ASAP7* *xp*_ASAP7* ICG*DC_ASAP7*
+
+# The list as one stamp setting, without spaces or wildcards
+empty            :=
+space            := $(empty) $(empty)
+DONT_USE_SETTING := DONT_USE_CELLS=$(subst *,@,$(subst $(space),+,$(strip $(DONT_USE_CELLS))))
 
 export TOP LANES FLOW_DIR FLOW_THREADS RTL_FILES FLOW_SDC PLATFORM_DIR DONT_USE_CELLS
 export CELL_LIBS_SLOW MACRO_LIBS_SLOW TECH_LEF CELL_LEFS MACRO_LEFS
 
 VIEWS := $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(CELL_LIBS_SLOW) $(MACRO_LIBS_SLOW)
 STAGE_COMMON := flow/load.tcl flow/settings.tcl $(PNR_HOOKS) $(FLOW_SDC) $(VIEWS) $(PLATFORM_DIR)/setRC.tcl \
-                FLOW_THREADS=$(FLOW_THREADS)
+                FLOW_THREADS=$(FLOW_THREADS) $(DONT_USE_SETTING)
 
 # =============================================================================
 # Stages
@@ -70,7 +76,7 @@ $(FLOW_DIR)/%.inputs: FORCE
 	@scripts/stamp.sh $@ $(STAGE_INPUTS_$*)
 
 STAGE_INPUTS_1_synth     = tools/synth.tcl $(FLOW_SDC) $(RTL_FILES) $(CELL_LIBS_SLOW) $(MACRO_LIBS_SLOW) \
-                           LANES=$(LANES) TOP=$(TOP)
+                           LANES=$(LANES) TOP=$(TOP) $(DONT_USE_SETTING)
 STAGE_INPUTS_2_floorplan = flow/floorplan.tcl $(STAGE_COMMON) $(FLOW_DIR)/1_synth.v \
                            $(PLATFORM_DIR)/openRoad/make_tracks.tcl
 STAGE_INPUTS_3_scan      = flow/scan_swap.tcl $(STAGE_COMMON) $(FLOW_DIR)/2_floorplan.odb

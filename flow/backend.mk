@@ -20,7 +20,7 @@ KLAYOUT_TECH       = $(PLATFORM_DIR)/KLayout/asap7.lyt
 
 export BACKEND_DIR CELL_LIBS_TYPICAL CELL_LIBS_FAST MACRO_LIBS_TYPICAL MACRO_LIBS_FAST SHIFT_SDC CELL_GDS
 
-BACKEND_COMMON = $(STAGE_COMMON) flow/scenes.tcl flow/stage_reports.tcl $(SHIFT_SDC) \
+BACKEND_COMMON = $(STAGE_COMMON) flow/scenes.tcl flow/stage_reports.tcl flow/ready_trunk.tcl $(SHIFT_SDC) \
                  $(CELL_LIBS_TYPICAL) $(CELL_LIBS_FAST) views/thermal_process_monitor_tt.lib \
                  views/thermal_process_monitor_ff.lib
 

@@ -5,6 +5,7 @@
 source flow/load.tcl
 source flow/scenes.tcl
 source flow/stage_reports.tcl
+source flow/ready_trunk.tcl
 
 set_dont_use $::env(DONT_USE_CELLS)
 set_dont_use {DFFHQx4_ASAP7_75t_* DHL* DLL*}
@@ -50,6 +51,55 @@ foreach inst [$block getInsts] {
 }
 
 # =============================================================================
+# Constant test_mode loads
+# =============================================================================
+
+# test_mode is held by case analysis in both modes, yet sign-off's timer
+# carries the transition of its wires into the gates that read it, where the
+# router's timer, which writes the timing models, does not. A load far from
+# the port's inverter gets a buffer beside it, so that its pin sees a short
+# wire (integration notes, Section 12.2).
+proc test_mode_far_loads {} {
+    set found {}
+    set port_net [[$::block findBTerm test_mode] getNet]
+    set nets [list $port_net]
+    foreach iterm [$port_net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isInputSignal] && [regexp {^INV} [[$inst getMaster] getName]]} {
+            lappend nets [[$inst findITerm Y] getNet]
+        }
+    }
+    foreach net $nets {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} continue
+        lassign [[$driver getInst] getLocation] driver_x driver_y
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            if {[regexp {^(BUF|INV)} [[$inst getMaster] getName]]} continue
+            lassign [$inst getLocation] x y
+            set distance [expr {(abs($x - $driver_x) + abs($y - $driver_y)) / double($::dbu)}]
+            if {$distance > $::test_mode_reach} {
+                lappend found [list [$inst getName] [[$iterm getMTerm] getName] $x $y]
+            }
+        }
+    }
+    return $found
+}
+
+set test_mode_loads [test_mode_far_loads]
+foreach load $test_mode_loads {
+    lassign $load name pin x y
+    insert_buffer -load_pins [get_pins [string map {[ \\[ ] \\]} $name]/$pin] -buffer_cell BUFx2_ASAP7_75t_R \
+        -buffer_name test_mode_buffer -net_name test_mode_local
+    set buffer [[[[$block findInst $name] findITerm $pin] getNet] getFirstOutput]
+    [$buffer getInst] setLocation $x $y
+    [$buffer getInst] setPlacementStatus PLACED
+}
+detailed_placement
+puts "cts: [llength $test_mode_loads] test_mode loads buffered beside their gates"
+
+# =============================================================================
 # Clock wires
 # =============================================================================
 
@@ -65,9 +115,9 @@ set_wire_rc -clock -layer M5
 # of their own that ends about 240 ps ahead of the registers. Each macro's
 # clock pins are put behind buffers of their own at the pins instead, which
 # the tree builder balances like clock gates, on the register tree. A
-# register file gets one buffer for its read clock and one for its write
-# clock. The write clocks are left for a branch of their own, which is built
-# after the register tree.
+# data store's register file gets one buffer for its read clock. The write
+# clocks of both stores and the header store's read clocks are left for
+# branches of their own, which are built after the register tree.
 set macro_buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
 proc buffer_clock_pins {name clock_pins} {
     set clock_net [[lindex $clock_pins 0] getNet]
@@ -88,6 +138,7 @@ proc buffer_clock_pins {name clock_pins} {
 
 set index 0
 set write_clock_pins {}
+set header_read_clock_pins {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     set pins [dict create]
@@ -97,11 +148,22 @@ foreach inst [$block getInsts] {
     }
     if {[dict exists $pins clk]} {
         buffer_clock_pins macro_clock_buffer_$index [dict get $pins clk]
+    } elseif {[[$inst getMaster] getName] eq $header_master} {
+        lappend header_read_clock_pins {*}[dict get $pins rclk]
+        lappend write_clock_pins {*}[dict get $pins wclk]
     } else {
         buffer_clock_pins macro_read_clock_buffer_$index [dict get $pins rclk]
         lappend write_clock_pins {*}[dict get $pins wclk]
     }
     incr index
+}
+
+# The header store's read clocks also get a branch of their own (see below)
+set header_read_clock_net [odb::dbNet_create $block header_read_clock]
+$header_read_clock_net setSigType CLOCK
+foreach iterm $header_read_clock_pins {
+    $iterm disconnect
+    $iterm connect $header_read_clock_net
 }
 
 set write_clock_net [odb::dbNet_create $block macro_write_clock]
@@ -112,7 +174,7 @@ foreach iterm $write_clock_pins {
 }
 global_connect
 detailed_placement
-puts "cts: $index macros behind clock buffers of their own"
+puts "cts: $index macros, [llength $header_read_clock_pins] header read and [llength $write_clock_pins] write clocks left for their branches"
 
 # =============================================================================
 # Trees
@@ -240,6 +302,56 @@ foreach scene {func_slow func_typical func_fast} {
 close $offsets
 
 # =============================================================================
+# Header store read clocks
+# =============================================================================
+
+# The header store's read address comes from host_hdr_ready 550 ps into the
+# cycle, so its setup and the register files' 50 ps of hold leave a narrow
+# window. Behind buffers on the register tree, the read clocks came 5 ps
+# after the registers' mean at the slow corner and 17 ps after it at the fast
+# corner (run 23), which narrows the window at both ends. A branch from the
+# clock port scales with the corners as the register tree does, so it is
+# set a little after the mean at the fast corner, and is then later by about
+# twice that at the slow corner.
+proc header_read_mean {scene} {
+    set arrivals {}
+    foreach inst [$::block getInsts] {
+        if {[[$inst getMaster] getName] ne $::header_master} continue
+        lappend arrivals [rising_latency [get_pins [string map {[ \\[ ] \\]} [$inst getName]]/rclk] $scene]
+    }
+    return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+}
+
+set read_driver_y [expr {$driver_y - 0.27}]
+set read_driver [add_clock_buffer header_read_clock_driver BUFx12f_ASAP7_75t_L $driver_x $read_driver_y \
+    $root_net $header_read_clock_net]
+detailed_placement
+clock_tree_synthesis -clk_nets header_read_clock \
+    -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
+    -max_skew 10
+estimate_parasitics -placement
+
+set read_target [expr {[register_mean func_fast] + $header_read_clock_offset}]
+set read_error  [expr {[header_read_mean func_fast] - $read_target}]
+set read_stages 0
+while {$read_error < -$macro_clock_tolerance && $read_stages < 12} {
+    set stage [add_clock_buffer header_read_clock_delay_$read_stages BUFx4_ASAP7_75t_L \
+        $driver_x [expr {$read_driver_y - 0.27 * ($read_stages + 1)}] [[$read_driver findITerm A] getNet]]
+    [$read_driver findITerm A] disconnect
+    [$read_driver findITerm A] connect [[$stage findITerm Y] getNet]
+    estimate_parasitics -placement
+    set read_error [expr {[header_read_mean func_fast] - $read_target}]
+    incr read_stages
+}
+detailed_placement
+estimate_parasitics -placement
+puts [format "cts: header read-clock branch with %d delay stages, mean %.1f ps from the offset" $read_stages $read_error]
+foreach scene {func_slow func_typical func_fast} {
+    puts [format "cts: header read clocks %-13s %8.1f ps after the registers' mean" $scene \
+        [expr {[header_read_mean $scene] - [register_mean $scene]}]]
+}
+
+# =============================================================================
 # Input register clocks
 # =============================================================================
 
@@ -279,7 +391,9 @@ set hold_setup_margin 5
 
 repair_timing -setup -setup_margin $setup_margin
 unset_dont_use $hold_cells
+hold_ready_trunks 1
 repair_timing -hold -hold_margin $hold_margin -setup_margin $hold_setup_margin {*}$hold_repair_options
+hold_ready_trunks 0
 set_dont_use $hold_cells
 detailed_placement
 check_placement -verbose

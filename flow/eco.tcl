@@ -6,6 +6,7 @@ set ::clock_tree_built 1
 source flow/load.tcl
 source flow/scenes.tcl
 source flow/stage_reports.tcl
+source flow/ready_trunk.tcl
 
 set_dont_use $::env(DONT_USE_CELLS)
 set_dont_use {DFFHQx4_ASAP7_75t_* DHL* DLL*}
@@ -84,11 +85,13 @@ global_route -start_incremental
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design
 set_case_analysis 0 [get_ports {scan_en test_mode}]
+hold_ready_trunks 1
 repair_timing -setup -setup_margin $setup_margin
 unset_dont_use $hold_cells
 # Hold padding keeps the setup margin, or it lands on the read-enable path
 # from host_hdr_ready and leaves 2 ps of setup there
 repair_timing -hold -hold_margin $hold_margin -setup_margin $hold_setup_margin {*}$hold_repair_options
+hold_ready_trunks 0
 set_dont_use $hold_cells
 
 # Only new and changed cells move: the rest is locked while they are legalized

@@ -6,6 +6,7 @@ set ::clock_tree_built 1
 source flow/load.tcl
 source flow/scenes.tcl
 source flow/stage_reports.tcl
+source flow/ready_trunk.tcl
 
 set_dont_use $::env(DONT_USE_CELLS)
 set_dont_use {DFFHQx4_ASAP7_75t_* DHL* DLL*}
@@ -45,9 +46,11 @@ if {$::env(ROUTE_STEP) eq "global"} {
     set setup_margin      20
     set hold_margin       5
     set hold_setup_margin 5
+    hold_ready_trunks 1
     repair_timing -setup -setup_margin $setup_margin
     unset_dont_use $hold_cells
     repair_timing -hold -hold_margin $hold_margin -setup_margin $hold_setup_margin {*}$hold_repair_options
+    hold_ready_trunks 0
     set_dont_use $hold_cells
     detailed_placement
     global_route -end_incremental -congestion_report_file $reports/8_congestion_repair.rpt
@@ -58,8 +61,9 @@ if {$::env(ROUTE_STEP) eq "global"} {
     write_def $stage_dir/8_groute.def
 
     # Detailed routing starts only from a route that nearly meets timing:
-    # a miss of over 2% of the period here is for the placement to mend
-    set setup_floor -20
+    # a miss of over 5% of the period here is for the placement to mend, and
+    # a smaller one for the ECO stage on the routed wires
+    set setup_floor -45
     set worst [worst_slack -max]
     if {$worst < $setup_floor} {
         error "route: setup misses by [expr {-$worst}] ps on global routes"

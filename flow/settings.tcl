@@ -156,7 +156,17 @@ set spare_lane_sinks     {^g_lane\[(\d+)\]\.u_rule\.(hdr_data\[(18[7-9]|19[01])\
 
 # The register files' write clocks arrive this much ahead of the registers'
 # mean at the fast corner, which covers their 50 ps hold without delay
-# cells. The read clocks stay on the mean, because the read address from
-# host_hdr_ready has no setup slack to give.
+# cells. The header store's read clocks, on a branch of their own too,
+# arrive this much after the mean at the fast corner and about twice as much
+# at the slow corner, which widens the window of their read address from
+# host_hdr_ready (run 30). The data store's read clocks stay on the mean.
 set macro_write_clock_offset  40.0
+set header_read_clock_offset  15.0
 set macro_clock_tolerance     5.0
+
+# Ready inputs that reach logic in the cycle they arrive
+set unregistered_ready_ports  {host_hdr_ready cfg_rsp_ready}
+
+# A load of test_mode further than this from the port's inverter gets a
+# buffer of its own (um)
+set test_mode_reach           20.0
