@@ -743,53 +743,68 @@ built faster logic on them (49,426 cells against 48,040 for release 1.3),
 and repair at placement, after the tree and on the global routes recovered
 most of the rest, so that only the two classes that start at
 ``host_hdr_ready`` fail. The worst total is -19.4 ps (TNS -165 ps) after
-repair on the global routes. The cell area is 9,259 um2 and the SLVT share
-8.0% at placement, and hold repair placed 915 delay cells.
+repair on the global routes. Counted as sign-off counts them, without tap
+cells, the cell area is 9,337.8 um2 and the SLVT share 12.3% after global
+route (8.6% at placement), with 961 hold cells, 78 of them at scan inputs.
 
 13.3 Fixes by class
 -------------------
 
 Both failing paths start at ``host_hdr_ready``, which arrives 550 ps after the
 mean clock edge and fans out to the 84 read address and enable pins of the
-header store, the four output lane gates and the read-side counters. Each
-fix below acts at the cause and adds no stage.
+header store, the output lane gates and the read-side counters. Each fix
+below acts at the cause and adds no stage. The table gives the fixes as
+built, after the review of the plan (*design review of plan*, findings S7 to
+S9) and runs 24 to 30.
 
 .. table:: Fix of each class and its cost
 
    =====================  ================================================  ==============================================
    Class                  Cause and fix                                     Cost
    =====================  ================================================  ==============================================
-   East inputs            Each output lane has one clock gate for 192       12 more clock gates (about 4 um2), four copies
-                          flops, so the tree puts the gate about 140 ps     of each lane's load select, no hold cells, no
-                          ahead of its registers, and the gate's enable     change of clock power at the registers
-                          from ``host_hdr_ready`` must meet the early
-                          edge. Each lane gets four gates of 48 flops,
-                          each with its own copy of the load select, so
-                          that every gate sits one buffer level deeper
-                          in the tree (clock arrival).
-   Register-file read     The ready selects ``consumed`` of each bank,      Two incremented read entries per bank in place
-                          and the read address and enable follow through   of one, about 60 cells, no hold cells
-                          the increment. Both addresses and both enables
-                          are prepared from registers, and the ready is
-                          the last select before the macro pins
-                          (restructuring).
-   Boundary carry         Met by 11.5 ps. Stage-1 and stage-2 registers     none planned
-                          stay placed together; if routing takes the
-                          margin, the carry's last gates go to faster Vt
-                          within the SLVT budget.
-   East outputs           Met by 12.8 ps, the lane registers placed         none planned
-                          near the east pins. Watched after routing.
-   Register-file write    Met at both corners with the write clocks 40 ps   none
-                          ahead of the registers at the fast corner
-                          (47.8 to 50.6 ps at the slow corner). The offset
-                          was derived again at 0.909 ns and stays, for
-                          both stores: setup keeps +39.9 ps and hold
-                          +7.4 ps, with no padding on write pins.
+   East inputs            Each output lane had one clock gate for 192       12 more clock gates (about 4 um2), no hold
+                          flops, so the tree put the gate about 140 ps      cells. The four gates of a lane share one
+                          ahead of its registers, and the gate's enable     load select, which synthesis builds once
+                          from ``host_hdr_ready`` had to meet that early
+                          edge. Each lane now has four gates of 48 flops,
+                          which the tree places one level deeper (48 ps
+                          later in run 24). The kit's DC clock gates,
+                          whose enable setup is 117 ps, are barred.
+   Register-file read     The read address and enable must reach the        One branch of 12 pins with a driver and four
+                          pins between the register files' 50 ps of hold    delay stages, a few um2. No RTL change
+                          at the fast corner and their setup at the slow
+                          corner. Behind buffers on the register tree
+                          the read clocks came 5 ps after the registers'
+                          mean at the slow corner and 17 ps after it at
+                          the fast corner, which narrowed that window at
+                          both ends. They now hang on a branch of their
+                          own from the clock port, set 15 ps after the
+                          mean at the fast corner, which puts them about
+                          37 ps after it at the slow corner (clock
+                          arrival). The ready as the last select, the
+                          first fix, made the address path too short for
+                          hold and was taken back (finding S7, runs 24 and
+                          28). The repairs may not put hold cells on the
+                          ready inputs' buffer trees, so that only the
+                          branch that needs padding pays for it.
+   Boundary carry         Met by 11.5 ps. Stage-1 and stage-2 registers     none
+                          stay placed together.
+   East outputs           Met by 12.8 ps in run 23, the lane registers      none
+                          near the east pins.
+   Register-file write    Met at both corners with the write clocks 28.7    none
+                          to 32.8 ps ahead of the registers at the fast
+                          corner and 47.8 to 50.6 ps at the slow corner
+                          (run 23): setup +39.9 ps and hold +7.4 ps, with
+                          no padding on write pins. The same offset serves
+                          both stores.
    =====================  ================================================  ==============================================
 
 Timing repair keeps its margins (20 ps at global route, hold padding only
 where 5 ps of setup remains), and Vt swaps are left to the repair, within the
-budget below.
+budget below. A load of ``test_mode`` more than 20 um from the port's
+inverter gets a buffer beside it in the clock-tree stage, so that the timing
+models and sign-off's timer agree on the reset-gated outputs (*acanthus-tlp
+integration*, Section 12.2).
 
 13.4 Budgets
 ------------
@@ -807,7 +822,7 @@ stand as goals in the sign-off configuration.
    Total power, typical    78.603 mW     87.6 mW     register files 2.2 and 3.3 mW (+4.8 mW), logic
                                                      27.04 mW scaled by 1.1 and 5% for upsizing
                                                      (+4.2 mW)
-   SLVT share of cells     10.5%         15%         limit 25%; run 23 placed 8.0%
+   SLVT share of cells     10.5%         15%         limit 25%; run 23 12.3% at global route
    Hold cells              814           2,500       of which at most 800 at scan inputs
    Drop at monitor pins    0.41%         1.0%        specification
    ======================  ============  ==========  ==============================================
