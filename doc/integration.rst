@@ -98,7 +98,7 @@ longer than the neighbour's own budget allows needs its own repeater.
 4. Clocks
 =========
 
-``clk`` (1.0 GHz) enters at the west edge at mid-height and ``mon_clk``
+``clk`` (1.1 GHz, 0.909 ns, from release 1.4) enters at the west edge at mid-height and ``mon_clk``
 (100 MHz) at the south edge below the monitor. The two are asynchronous in
 functional mode. In shift mode both are driven at 100 MHz from one tester
 source and are timed as one synchronous pair. The table gives the insertion
@@ -309,8 +309,13 @@ taps, fill and decaps (56,476 and 58,234 cells).
 
 A change keeps every cell and its place, fill and ties included, and alters
 only the wiring on M1 to M7 and the vias between them. Release 1.3 was made
-this way (Section 12), and its stages are the steps below, each a make
-target of ``eco/eco.mk``.
+this way (Section 12), and its stages are the steps below. Their scripts
+(``eco/``, with its make include, sign-off configuration and proof hints)
+stand at commit 941d32d, which rebuilds releases 1.2 and 1.3. The mainline
+holds the function of release 1.3 in its sources and keeps only the scripts
+that make its own runs, so a metal-only change of release 1.4 starts from
+that commit's ``eco/`` folder, pointed at the routed database of release
+1.4. Release 1.4 carries the same 40 spare groups (Section 9.1).
 
 * The RTL change is a patch that make applies to a copy of the release
   sources. The new function sits in modules that synthesis keeps whole

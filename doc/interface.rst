@@ -20,7 +20,7 @@ high.
    ===============  =====  =====  ===========================================================
    Port             Width  Dir    Function
    ===============  =====  =====  ===========================================================
-   clk              1      in     core clock, 1.0 GHz
+   clk              1      in     core clock, 1.1 GHz (0.909 ns)
    rst_n            1      in     core reset, active low, asynchronous assertion
    dl_valid         1      in     beat valid
    dl_ready         1      out    block accepts a beat

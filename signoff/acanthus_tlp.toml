@@ -89,19 +89,15 @@ from   = ["u_monitor_interface.trim_held", "u_monitor_interface.enable_held", "u
 reason = "held words, captured only while the synchronized request of their handshake is high and stable"
 
 # =============================================================================
-# Release 1.2 against release 1.1
+# Budgets of the 1.1 GHz grade
 # =============================================================================
 
-# Release 1.1's figures from its sign-off (cell area and power with the
-# spares in, setup at the slow corner)
+# Derived from release 1.3 (plan Section 13.4): cell area with the spares in,
+# and total power with the register files at 2.2 and 3.3 mW
 [[goal]]
 figure = "cell_area_um2"
-max    = 9315.6
+max    = 9650.0
 
 [[goal]]
 figure = "power_mw"
-max    = 78.63
-
-[[goal]]
-figure = "setup_slack_ns"
-min    = 0.0133
+max    = 87.6
