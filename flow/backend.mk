@@ -44,7 +44,7 @@ STAGE_INPUTS_7_cts    = flow/cts.tcl flow/input_clock.tcl flow/scan_restitch.tcl
                         $(FLOW_DIR)/6_dplace.odb
 STAGE_INPUTS_8_groute = flow/route.tcl $(BACKEND_COMMON) $(BACKEND_DIR)/7_cts.odb ROUTE_STEP=global
 STAGE_INPUTS_9_route  = flow/route.tcl $(BACKEND_COMMON) $(BACKEND_DIR)/8_groute.odb ROUTE_STEP=detail
-STAGE_INPUTS_10_eco   = flow/eco.tcl $(BACKEND_COMMON) $(BACKEND_DIR)/9_route.odb
+STAGE_INPUTS_10_eco   = flow/eco.tcl $(BACKEND_COMMON) $(BACKEND_DIR)/9_route.odb ECO_ROUNDS=$(ECO_ROUNDS)
 STAGE_INPUTS_11_final = flow/finish.tcl flow/merge_gds.py $(STAGE_COMMON) $(CELL_GDS) $(KLAYOUT_TECH) \
                         $(BACKEND_DIR)/10_eco.odb
 
@@ -66,8 +66,21 @@ $(BACKEND_DIR)/9_route.odb: $(BACKEND_DIR)/9_route.inputs
 	STAGE_INPUT=$(BACKEND_DIR)/8_groute.odb ROUTE_STEP=detail \
 	    $(PNR_RUN) flow/route.tcl 2>&1 | tee $(BACKEND_DIR)/logs/9_route.log
 
+# A round of repair reroutes the nets that it changed, and the router then
+# moves neighbours too, so a path met before the round can miss after it
+# (run 30). Each round runs in a session of its own on the last round's
+# database, up to ECO_ROUNDS, until setup and hold are met.
+ECO_ROUNDS ?= 3
 $(BACKEND_DIR)/10_eco.odb: $(BACKEND_DIR)/10_eco.inputs
-	STAGE_INPUT=$(BACKEND_DIR)/9_route.odb $(PNR_RUN) flow/eco.tcl 2>&1 | tee $(BACKEND_DIR)/logs/10_eco.log
+	input=$(BACKEND_DIR)/9_route.odb; \
+	for round in $$(seq 1 $(ECO_ROUNDS)); do \
+	    STAGE_INPUT=$$input ECO_ROUND=$$round $(PNR_RUN) flow/eco.tcl 2>&1 | tee $(BACKEND_DIR)/logs/10_eco_$$round.log; \
+	    input=$(BACKEND_DIR)/10_eco_round$$round.odb; \
+	    if grep -q "^eco: round $$round ends at .* met$$" $(BACKEND_DIR)/logs/10_eco_$$round.log; then break; fi; \
+	done; \
+	cp $${input%.odb}.def $(BACKEND_DIR)/10_eco.def; \
+	cp $${input%.odb}.spef $(BACKEND_DIR)/10_eco.spef; \
+	cp $$input $@
 
 $(BACKEND_DIR)/11_final.gds: $(BACKEND_DIR)/11_final.inputs
 	STAGE_INPUT=$(BACKEND_DIR)/10_eco.odb $(PNR_RUN) flow/finish.tcl 2>&1 | tee $(BACKEND_DIR)/logs/11_final.log

@@ -15,6 +15,7 @@ set_dont_use {DFFHQx4_ASAP7_75t_* DHL* DLL*}
 set hold_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
 set stage_dir $::env(BACKEND_DIR)
 set reports   $stage_dir/reports
+set round     $::env(ECO_ROUND)
 file mkdir $reports
 
 set extraction_rules $::env(PLATFORM_DIR)/rcx_patterns.rules
@@ -119,7 +120,7 @@ dict for {name terms} [net_pins] {
         incr rerouted
     }
 }
-puts "eco: [expr {[llength [$block getInsts]] - [dict size $places_before]}] cells more, $rerouted nets routed again"
+puts "eco: round $round, [expr {[llength [$block getInsts]] - [dict size $places_before]}] cells more, $rerouted nets routed again"
 global_route -end_incremental
 
 detailed_route \
@@ -130,12 +131,18 @@ detailed_route \
 set antenna_count [check_antennas -report_file $reports/10_eco_antenna.rpt]
 if {$antenna_count > 0} { error "eco: $antenna_count antenna violations" }
 
-write_db  $stage_dir/10_eco.odb
-write_def $stage_dir/10_eco.def
+write_db  $stage_dir/10_eco_round$round.odb
+write_def $stage_dir/10_eco_round$round.def
 
 # =============================================================================
 # Timing after the repair
 # =============================================================================
 
-extract_routed $stage_dir/10_eco.spef
+extract_routed $stage_dir/10_eco_round$round.spef
 report_stage 10_eco
+
+# The make stage runs another round on this database while either misses
+set setup_worst [worst_slack -max]
+set hold_worst  [worst_slack -min]
+puts [format "eco: round %d ends at setup %.1f ps, hold %.1f ps, %s" $round $setup_worst $hold_worst \
+    [expr {$setup_worst >= 0 && $hold_worst >= 0 ? "met" : "missed"}]]
