@@ -119,11 +119,16 @@ the spread between its earliest and latest register.
    =========  =======  ================  ==============  =================
 
 Registers on port paths lie within 22.3 ps of their clock's mean at every
-corner, against the 50 ps that the port budgets allow. The register files'
-read clocks are balanced with the registers. Their write clocks have a
+corner, against the 50 ps that the port budgets allow. The data store's
+read clocks are balanced with the registers. The write clocks have a
 branch of their own from the clock port and arrive 38 to 42 ps ahead of the
 registers' mean at the fast corner (65 to 68 ps at the slow corner), which
-covers the register files' hold without delay cells. A chip-level timing run
+covers the register files' hold without delay cells. From release 1.4 the
+header store's read clocks also have a branch of their own, 18.3 ps after
+the mean at the fast corner and 37.0 ps after it at the slow corner (run 31),
+and the write clocks arrive 25.0 to 28.9 ps ahead at the fast corner (43.3
+to 46.3 ps at the slow corner). The figures of the table are those of
+release 1.2. A chip-level timing run
 must therefore read the block flat or through its timing model, never with
 ideal clocks at the register files.
 
@@ -551,3 +556,34 @@ of release 1.3 is then 0.9 to 2.0 ps optimistic on those outputs, within
 the 3 ps that the hand-off checks allow, and all 30 checks pass (hand-off
 run 5). The nearest free buffer to ``_049164_`` stands 24.6 um away, and the
 remaining difference between the timers comes from that wire.
+
+13. Release 1.4
+===============
+
+Release 1.4 is the function of release 1.3 (``ID`` 0x41430103, ``CONTROL``
+bits 0 to 2) laid out anew for ``clk`` at 0.909 ns (1.1 GHz) in the same
+outline, pins, monitor place and macro places. The port budgets in ps, the
+monitor clock, scan shift and every register's behaviour stay those of
+release 1.3, so software and the chip's floorplan see no change. Every layer
+of the GDS is new. The header store's output lanes have four clock gates each
+and its read clocks a branch of their own (specification, Section 13.3).
+
+.. table:: What a chip that took release 1.3 must redo
+
+   ==============================  ================================================================
+   View or step                    Release 1.4
+   ==============================  ================================================================
+   Floorplan, pin access, power    nothing: outline, pins, their shapes and the M7 straps are those
+                                   of 1.3
+   Clock                           ``clk`` may run at 1.1 GHz once the block is signed off at that
+                                   period; the port budgets stay 400, 550 and 500 ps
+   GDS                             take the new GDS: every layer changes
+   Netlist                         take the new netlists, whose ports are equal
+   Timing                          take the new models, SPEF and stand-alone SDCs, and time the
+                                   chip again at every corner
+   Test                            load the new scan order: the chains are stitched anew
+   Software                        nothing
+   Metal-only changes              start from the scripts of commit 941d32d (Section 9.2) on the
+                                   routed database of release 1.4, which carries the same spare
+                                   groups
+   ==============================  ================================================================

@@ -722,21 +722,21 @@ of its own. Setup is at the slow corner, hold at the fast corner.
 
 .. table:: Slack by path class before any fix (ps)
 
-   =====================  ==============  ========  ==============  ==========================================
-   Class                  Run 21, 1.0     Estimate  Run 23, 0.909   Worst setup path in run 23
-   =====================  ==============  ========  ==============  ==========================================
-   West inputs            +213.6, +10.0   +123      +252.8, +7.2    ``dl_data`` to the input register
-   West output            +109.7, +78.5   +19       +55.9, +132.9   ``dl_ready``
-   East inputs            +11.0, +14.6    -80       -17.7, +6.6     ``host_hdr_ready`` to a lane's clock gate
-   East outputs           +45.9, +44.2    -45       +12.8, +35.7    lane register to ``host_hdr_data``
-   North streams          +101.3, +20.1   +10       +46.5, +13.9    ``cfg_cmd_data`` to the reply register
-   Register to register   +40.5, +10.2    -50       +11.5, +5.0     into ``carry_at_or_after``
-   Boundary carry         +34.4 (run 17)  -57       +11.5, +33.4    into ``carry_at_or_after``
-   Register-file write    +51.8, +17.3    -39       +39.9, +7.4     lane header into a bank's write data
-   Register-file read     +11.0, +10.2    -80       -9.1, +6.6      ``host_hdr_ready`` to a bank's read address
-   Crossings              +599.8, +28.6   n/a       +467.2, +25.8
-   Scan shift             +4,694.7, +10.2 n/a       +4,659.4, +5.0
-   =====================  ==============  ========  ==============  ==========================================
+   =====================  ================  ========  ==============  ==========================================
+   Class                  Run 21, 1.0       Estimate  Run 23, 0.909   Worst setup path in run 23
+   =====================  ================  ========  ==============  ==========================================
+   West inputs            +213.6, +10.0     +123      +252.8, +7.2    ``dl_data`` to the input register
+   West output            +109.7, +78.5     +19       +55.9, +132.9   ``dl_ready``
+   East inputs            +11.0, +14.6      -80       -17.7, +6.6     ``host_hdr_ready`` to a lane's clock gate
+   East outputs           +45.9, +44.2      -45       +12.8, +35.7    lane register to ``host_hdr_data``
+   North streams          +101.3, +20.1     +10       +46.5, +13.9    ``cfg_cmd_data`` to the reply register
+   Register to register   +40.5, +10.2      -50       +11.5, +5.0     into ``carry_at_or_after``
+   Boundary carry         +34.4 (run 17)    -57       +11.5, +33.4    into ``carry_at_or_after``
+   Register-file write    +51.8, +17.3      -39       +39.9, +7.4     lane header into a bank's write data
+   Register-file read     +11.0, +10.2      -80       -9.1, +6.6      ``host_hdr_ready`` to a bank's read address
+   Crossings              +599.8, +28.6     n/a       +467.2, +25.8
+   Scan shift             +4,694.7, +10.2   n/a       +4,659.4, +5.0
+   =====================  ================  ========  ==============  ==========================================
 
 The estimate took the paths of run 21 as they were. Synthesis at 0.909 ns
 built faster logic on them (49,426 cells against 48,040 for release 1.3),

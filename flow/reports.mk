@@ -48,10 +48,11 @@ $(LAYOUT_PICTURE): $(BACKEND_DIR)/11_final.def scripts/layout_picture.tcl script
 	    scripts/layout_picture.tcl 2>&1 | tee $(REPORTS_DIR)/logs/layout_picture.log
 	python3 scripts/mark_spares.py $< $(basename $@)_plain.png $@
 
-# The committed picture, reduced to 64 colours so that it stays small
+# The committed picture of release 1.4, reduced to 64 colours so that it
+# stays small
 .PHONY: doc-picture
 doc-picture: $(LAYOUT_PICTURE)
-	convert $< -resize 75% -colors 64 PNG8:doc/layout.png
+	convert $< -resize 75% -colors 64 PNG8:doc/layout_1_4.png
 
 # Placed and hold cells, and the use of the middle strip
 .PHONY: strip-use

@@ -2,9 +2,9 @@
 .. run24.rst  Run 24, the ready as the last select
 .. ---------------------------------------------------------------------------
 
-=============================================================
+==============================================================
 Run 24: split lane gates and the ready as the last read select
-=============================================================
+==============================================================
 
 1. Result
 =========

@@ -167,7 +167,28 @@ and macros.
    S28  record, clean      +14.9     0.0        +7.8      0         0      14,504       release 1.3: SIGNOFF PASS
                                                                                         with ``--record``,
                                                                                         runs/signoff.csv unchanged
+   23   global route       -19.4     -165.3     +4.9      0         n/a    14,672       release 1.3 function at 0.909
+                                                                                        ns: two classes from the ready
+   24   global route       -61.4     -32,287.5  +5.0      0         n/a    14,554       ready as last read select: a
+                                                                                        hold cell on its trunk
+   25   global route       -53.1     -15,627.3  +5.2      0         n/a    n/a          split lane gates: a hold cell
+                                                                                        on the ready's trunk
+   26   clock tree         +0.3      0.0        -54.6     not run   n/a    n/a          delayed read clocks: hold
+                                                                                        misses at the fast corner
+   27   global route       -52.7     -2,042.8   +1.6      0         n/a    n/a          ready trunks held: hold cells
+                                                                                        on a read-enable branch
+   28   global route       -34.3     -632.7     +1.0      0         n/a    n/a          as 27 with the ready as last
+                                                                                        select
+   29   global route       -90.3     -5,072.8   -50.6     0         n/a    n/a          as 27 with delayed read clocks
+   30   ECO and GDS        -27.9     -27.9      +3.9      0         0      n/a          read-clock branch: -0.0 ps
+                                                                                        after detailed route
+   31   ECO and GDS        -15.8     n/a        +3.8      0         0      14,724       release 1.4 layout, ECO in
+                                                                                        rounds
+   S29  sign-off, run 31   -13.4     -325.8     +4.3      0         0      14,724       release 1.4: setup open on 82
+                                                                                        ends from host_hdr_ready
    ===  =================  ========  =========  ========  ========  =====  ===========  ===============================
+
+Rows 23 to 31 are the layouts of release 1.4 at 0.909 ns (records ``run23.rst`` to ``run30.rst``); rows 24 to 30 ran in scratch copies of the working tree, and run 31's area is that of sign-off run S29 with the register files and the monitor (record ``signoff07.rst``).
 
 Rows S1 to S17 are whole sign-off runs, whose timing is the sign-off
 command's own, with extracted parasitics and propagated clocks, and whose DRC
