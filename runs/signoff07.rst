@@ -2,9 +2,9 @@
 .. signoff07.rst  Sign-off run S29, release 1.4 on run 31
 .. ---------------------------------------------------------------------------
 
-===========================================
-Sign-off run S29: release 1.4 on run 31
-===========================================
+=====================================================
+Sign-off runs S29 and S30: release 1.4 on run 31
+=====================================================
 
 1. Result
 =========
@@ -42,3 +42,26 @@ Hold is +4.3 ps at the fast corner, and the port registers lie within 18.3 ps
 of the mean against 45.5 ps. The static drop on VSS rose from 0.85% in
 release 1.2 to 1.46%, at a leaf of the clock tree. Power is 86.476 mW, 1.1 mW
 under the budget of the grade.
+
+4. Clean checkout
+=================
+
+A clean checkout of commit 45efcff with an empty build folder and an empty
+home folder built the flow to the GDS (``make finish``, 18:28) and gave the
+final DEF of run 31 byte for byte. The clone was then moved to commit
+5c50e5c, whose changes (the pending row, ``runs/signoff.csv``, documents and
+the picture target) are no stage's input, and ``make signoff`` ran there as
+one command: every stage was up to date, sign-off run S30 ended in SIGNOFF
+OPEN and the own checks passed. The lock check was not applicable, since the
+clone has no locked files beside it.
+
+.. code-block:: text
+
+   OPEN  slack        41 of 42 items passed, 702 s
+   SIGNOFF OPEN acanthus_tlp (not signed off): 27 passed; open: slack; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   scan-sim: 16 of 16 chains pass
+   Verdict: EQUIVALENT (exit 0)
+   PASS monitor_ir: 0.411% at the monitor's supply pins, limit 1.0%
+   PASS vt_share: SLVT 11.2% of 60162 cells, limit 25%
+   PASS hold_total: 1732 hold cells, at most 2500
+   PASS hold_scan: 277 hold cells lead to scan inputs, at most 800
