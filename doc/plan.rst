@@ -834,3 +834,11 @@ The RTL of release 1.4 is frozen after the first routed pass at 0.909 ns.
 A later RTL change needs a reason from a sign-off report, a review finding or
 a failing test, and each RTL change for timing names the path that called
 for it with its slack before and after (run records from run 23 on).
+
+The first routed pass at 0.909 ns was run 30, and the RTL of release 1.4 was
+frozen with it at commit 712032a. The only RTL change of the grade is the
+split of each output lane's clock gate, which the enable path from
+``host_hdr_ready`` called for (-17.7 ps at global route in run 23, clocked
+48 ps later in run 24). Setup still misses by 13.4 ps at sign-off (run S29),
+on paths that the next change must take at the clock leaves of the read-side
+counters and the lane registers' rotation select (record ``run30.rst``).
