@@ -188,6 +188,8 @@ and macros.
                                                                                         ends from host_hdr_ready
    S30  sign-off, clean    -13.4     -325.8     +4.3      0         0      14,724       release 1.4: SIGNOFF OPEN,
                                                                                         setup listed, own checks pass
+   S31  release, clean     -13.4     -325.8     +4.3      0         0      14,724       release 1.4: SIGNOFF FAIL
+                                                                                        under --release, setup open
    ===  =================  ========  =========  ========  ========  =====  ===========  ===============================
 
 Rows 23 to 31 are the layouts of release 1.4 at 0.909 ns (records ``run23.rst`` to ``run30.rst``); rows 24 to 30 ran in scratch copies of the working tree, and run 31's area is that of sign-off run S29 with the register files and the monitor (record ``signoff07.rst``).

@@ -2,9 +2,9 @@
 .. signoff07.rst  Sign-off run S29, release 1.4 on run 31
 .. ---------------------------------------------------------------------------
 
-=====================================================
-Sign-off runs S29 and S30: release 1.4 on run 31
-=====================================================
+==========================================================
+Sign-off runs S29 to S31: release 1.4 on run 31
+==========================================================
 
 1. Result
 =========
@@ -65,3 +65,18 @@ clone has no locked files beside it.
    PASS vt_share: SLVT 11.2% of 60162 cells, limit 25%
    PASS hold_total: 1732 hold cells, at most 2500
    PASS hold_scan: 277 hold cells lead to scan inputs, at most 800
+
+5. Release run
+==============
+
+``make release`` then ran once as one target in the same clone (19:27 to
+20:11). Its sign-off under ``--release`` (sign-off run S31) ended in SIGNOFF
+FAIL, because the release bars allow nothing open and the setup item is
+open, and make stopped there with exit 2, before the own checks and the
+hand-off set that the target runs after it. Those ran on the same layout in
+S30 and in hand-off run 8 (record ``handoff07.rst``).
+
+.. code-block:: text
+
+   FAIL  slack        41 of 42 items passed, 486 s
+   SIGNOFF FAIL acanthus_tlp (not signed off): 27 passed; failed: slack; not applicable: lock, frozen, antenna, rebuilt, levels, faults
