@@ -213,7 +213,7 @@ ci-early: $(FLOW_DIR)/6_dplace.def kit-views
 ci-layout: kit-views
 	$(MAKE) -j1 ci-flow check-cases spares spares-case verif xcheck-placed verif-cases ci-early
 
-ci: ci-function bench-lanes ci-layout
+ci: ci-function bench-lanes bench-lanes-case ci-layout
 
 # =============================================================================
 # Sign-off

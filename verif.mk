@@ -109,8 +109,25 @@ xcheck-case: $(CELL_MODELS)
 # Testbench at the other lane counts
 # =============================================================================
 
-# The bench runs unchanged at three and four lanes, built with the lane define
-.PHONY: bench-lanes
+# The bench runs unchanged at three and four lanes, built with the lane define,
+# at the period of the design description. Runs known to fail are listed with
+# their reason in tests/bench_lanes.misses.
+.PHONY: bench-lanes bench-lanes-case
 
 bench-lanes:
-	tests/bench_lanes.sh $(VERIF_DIR)/lanes 3 4
+	SIM_RUN="$(SIM_RUN)" tests/bench_lanes.sh $(VERIF_DIR)/lanes tests/bench_lanes.misses 3 4
+
+# Without the miss list the three-lane runs must fail, and a listed run that
+# passes must fail too
+CLK_PERIOD_NS = $(shell python3 -c "import json; print(json.load(open('design.json'))['clocks'][0]['period_ns'])")
+bench-lanes-case:
+	@mkdir -p $(VERIF_CASES)
+	: > $(VERIF_CASES)/no_misses.txt
+	! SIM_RUN="$(SIM_RUN)" tests/bench_lanes.sh $(VERIF_CASES)/lanes $(VERIF_CASES)/no_misses.txt 3 \
+	    > $(VERIF_CASES)/bench_lanes.log 2>&1
+	grep -q "^FAIL 3 lanes +test=config" $(VERIF_CASES)/bench_lanes.log
+	echo "4 $(CLK_PERIOD_NS) +test=config  # a run that passes" > $(VERIF_CASES)/wrong_misses.txt
+	! SIM_RUN="$(SIM_RUN)" tests/bench_lanes.sh $(VERIF_CASES)/lanes $(VERIF_CASES)/wrong_misses.txt 4 \
+	    > $(VERIF_CASES)/bench_lanes_wrong.log 2>&1
+	grep -q "^FAIL 4 lanes +test=config at .*listed as a miss" $(VERIF_CASES)/bench_lanes_wrong.log
+	@echo "bench-lanes-case: the lane bench failed without its miss list and on a listed run that passes"

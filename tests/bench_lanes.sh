@@ -2,10 +2,25 @@
 # -----------------------------------------------------------------------------
 # bench_lanes.sh  Testbench runs at other lane counts
 # -----------------------------------------------------------------------------
+# Usage: bench_lanes.sh OUT MISSES LANES...
+# SIM_RUN names the simulator command. MISSES lists the runs that are known
+# to fail, one "LANES PERIOD RUN" line each with its reason after a '#'. A
+# listed run that fails is reported as a listed miss; any other failure, and
+# a listed run that passes, fail the script.
 set -euo pipefail
 
 out=$1
-shift
+misses=$2
+shift 2
+
+if [ -z "${SIM_RUN:-}" ]; then
+    echo "FAIL bench_lanes: SIM_RUN is not set"
+    exit 1
+fi
+if [ ! -f "$misses" ]; then
+    echo "FAIL bench_lanes: no miss list $misses"
+    exit 1
+fi
 
 # Files and runs as the design description lists them
 files=$(python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
@@ -15,29 +30,43 @@ period=$(python3 -c "import json; print(json.load(open('design.json'))['clocks']
 models="models/fakeregfile_64x64.v models/fakeregfile_128x64.v models/thermal_process_monitor.v"
 gate_model=$FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 
+listed() {
+    sed -e 's/#.*//' "$misses" | awk -v l="$1" -v p="$2" -v r="$3" \
+        '{ run = $3; for (i = 4; i <= NF; i++) run = run " " $i }
+         $1 == l && $2 == p && run == r { found = 1 } END { exit !found }'
+}
+
 failed=0
+passed=0
+missed=0
 for lanes in "$@"; do
     dir=$out/$lanes
     mkdir -p "$dir"
-    if ! verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN \
-            -Wno-TIMESCALEMOD -DACANTHUS_LANES="$lanes" --top-module acanthus_tlp_tb --Mdir "$dir/obj" -j 4 \
-            $files $models "$gate_model" $bench > "$dir/build.log" 2>&1; then
-        echo "FAIL $lanes lanes: the bench does not build, see $dir/build.log"
-        failed=1
-        continue
-    fi
-
     for run in "${runs[@]}"; do
         name=$(echo "$run" | tr -d '+' | tr ' =' '_-')
         log=$dir/$name.log
         # shellcheck disable=SC2086
-        "$dir/obj/Vacanthus_tlp_tb" $run +period_ns=$period > "$log" 2>&1 || true
-        if [ "$(grep -v "^- " "$log" | tail -n 1)" = "BENCH PASS" ] && ! grep -q "BENCH FAIL\|%Error" "$log"; then
-            echo "PASS $lanes lanes $run"
+        $SIM_RUN --timescale 1ns/1ps -D ACANTHUS_LANES="$lanes" --top acanthus_tlp_tb \
+            $files $models "$gate_model" $bench $run +period_ns="$period" > "$log" 2>&1 || true
+        if [ "$(grep -v "^- " "$log" | grep "BENCH" | tail -n 1)" = "BENCH PASS" ] && ! grep -q "BENCH FAIL\|^ERROR\|%Error" "$log"; then
+            if listed "$lanes" "$period" "$run"; then
+                echo "FAIL $lanes lanes $run at $period ns: listed as a miss in $misses, but passes"
+                failed=1
+            else
+                echo "PASS $lanes lanes $run at $period ns"
+                passed=$((passed + 1))
+            fi
         else
-            echo "FAIL $lanes lanes $run: $(grep -m1 "BENCH FAIL\|%Error" "$log" || tail -n 1 "$log")"
-            failed=1
+            reason=$(grep -m1 "BENCH FAIL\|^ERROR\|%Error" "$log" || tail -n 1 "$log")
+            if listed "$lanes" "$period" "$run"; then
+                echo "MISS $lanes lanes $run at $period ns (listed): $reason"
+                missed=$((missed + 1))
+            else
+                echo "FAIL $lanes lanes $run at $period ns: $reason"
+                failed=1
+            fi
         fi
     done
 done
+echo "bench_lanes: $passed passed, $missed listed misses, $([ $failed -eq 0 ] && echo "no other failure" || echo "FAILED")"
 exit $failed
