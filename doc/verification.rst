@@ -287,8 +287,36 @@ results are given in the table below.
 
 The lane benches of run F1 ran with a ``clk`` period of 1 ns, which
 ``tests/bench_lanes.sh`` then fixed. It now takes the period of the design
-description, so later runs of ``make bench-lanes`` are at 0.909 ns. The points that no run
-reaches are listed below. Release 1.1 reported 99.9% of lines and 99.2% of
+description, so later runs of ``make bench-lanes`` are at 0.909 ns.
+
+At 0.909 ns the config run at three lanes fails (lane bench run L1, commit
+2362f8f, and the CI run of commit 2f0d32c before it, which built the bench
+in Verilator): ``monitor sample count did not advance`` at cycle 2602. The
+code crossing of Section 7.3 of the *acanthus-tlp specification* is a
+four-phase handshake over two-flop synchronizers, whose round trip is longer
+than the cell's four ``mon_clk`` cycles between codes, so ``MONITOR_CODE``
+takes every second code. A waveform of that run shows the code count
+advancing 80.08 ns apart. The test reads the register, waits 60 ``clk``
+cycles and reads it again, about 64 ns at 0.909 ns and 70 ns at 1 ns, so it
+passes only where the phase of ``mon_clk`` puts a code between the reads.
+Four and five lanes pass at 0.909 ns, and all three lane counts pass at
+1 ns. The bench is locked and the crossing is the specification's, so the
+run stays in as a listed miss in ``tests/bench_lanes.misses``: the script
+reports it as ``MISS`` and fails on any other failure and on a listed run
+that passes, and ``make bench-lanes-case`` shows both.
+
+.. table:: Lane bench run L1 (commit 2362f8f, 0.909 ns, the simulator of the scan checks)
+
+   =====================================  =========================================
+   Figure                                 Result
+   =====================================  =========================================
+   Testbench runs, 3 lanes                11 of 12, config a listed miss
+   Testbench runs, 4 lanes                12 of 12
+   Workload, 3 lanes                      70.31 bytes per ns
+   Workload, 4 lanes                      70.33 bytes per ns
+   =====================================  =========================================
+
+The points that no run reaches are listed below. Release 1.1 reported 99.9% of lines and 99.2% of
 branches in sign-off run 10.
 
 .. table:: Points not covered in sign-off run F1
@@ -354,5 +382,8 @@ four minutes.
 
 In sign-off run F1 the coverage check took 446 s and the mutant check 577 s
 with 4 threads. ``make bench-lanes`` ran beside it and took 83 minutes, of
-which the build of each lane count took about 40 minutes and its 12 runs
-under a minute.
+which the build of each lane count in Verilator took about 40 minutes and
+its 12 runs under a minute. The lane benches now run in the simulator of the
+scan and reset checks, which builds and runs each of the 24 runs in one to
+four seconds: ``make bench-lanes bench-lanes-case`` took 43 s in lane bench
+run L1.
