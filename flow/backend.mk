@@ -40,7 +40,7 @@ backend: finish
 $(BACKEND_DIR)/%.inputs: FORCE
 	@scripts/stamp.sh $@ $(STAGE_INPUTS_$*)
 
-STAGE_INPUTS_7_cts    = flow/cts.tcl flow/input_clock.tcl flow/scan_restitch.tcl $(BACKEND_COMMON) \
+STAGE_INPUTS_7_cts    = flow/cts.tcl flow/input_clock.tcl flow/ready_clock.tcl flow/scan_restitch.tcl $(BACKEND_COMMON) \
                         $(FLOW_DIR)/6_dplace.odb
 STAGE_INPUTS_8_groute = flow/route.tcl $(BACKEND_COMMON) $(BACKEND_DIR)/7_cts.odb ROUTE_STEP=global
 STAGE_INPUTS_9_route  = flow/route.tcl $(BACKEND_COMMON) $(BACKEND_DIR)/8_groute.odb ROUTE_STEP=detail

@@ -167,6 +167,17 @@ set macro_clock_tolerance     5.0
 # Ready inputs that reach logic in the cycle they arrive
 set unregistered_ready_ports  {host_hdr_ready cfg_rsp_ready}
 
+# Registers that host_hdr_ready reaches in the cycle, with less than the
+# selection slack at the slow corner after the register tree, are clocked
+# the offset after the registers' mean at the slow corner, through at most
+# this many delay buffers of their own (flow/ready_clock.tcl, after sign-off
+# run S29)
+set ready_clock_ports         {host_hdr_ready}
+set ready_clock_slack         30.0
+set ready_clock_offset        25.0
+set ready_clock_stages        4
+set ready_clock_buffer        BUFx4f_ASAP7_75t_SL
+
 # A load of test_mode further than this from the port's inverter gets a
 # buffer of its own (um)
 set test_mode_reach           20.0
