@@ -95,6 +95,58 @@ repair_timing -hold -hold_margin $hold_margin -setup_margin $hold_setup_margin {
 hold_ready_trunks 0
 set_dont_use $hold_cells
 
+# Hold repair left nine read-address and read-enable pins of the header
+# store's register files 0.2 to 6.3 ps short at the fast corner, with 46 to
+# 68 ps of setup at the slow corner (run 32, rounds 1 to 3 alike), and repairs
+# only what misses, so others stay within 1 to 3 ps. A pin under the margin
+# below, with at least 30 ps of setup beyond the setup margin (a low-Vt BUFx2
+# took up to 29 ps), gets a delay cell of its own beside it: the first of the list below, from
+# the fastest, that brings its hold to the margin and keeps the setup margin,
+# or the last that keeps the setup margin. A low-Vt buffer first, because a
+# BUFx2 of LVT took 35 to 40 ps of setup at the slow corner for 16 to 20 ps of
+# hold at the fast one. The new wires are short and timed without their
+# parasitics here; the next round extracts them.
+set pin_delay_cells {BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R}
+set pin_delay_hold  3.0
+set pin_delay_setup 30.0
+proc pin_slack {pin scene kind} {
+    set path [lindex [find_timing_paths -to $pin -scenes $scene -path_delay $kind] 0]
+    return [expr {$path eq "" ? 1e9 : [get_property $path slack]}]
+}
+set pin_delays 0
+foreach scene {func_fast shift_fast} {
+    foreach path [find_timing_paths -path_delay min -scenes $scene -slack_max $pin_delay_hold \
+                      -group_path_count 100 -endpoint_path_count 1] {
+        set pin  [get_property $path endpoint]
+        if {[get_property $pin is_port]} continue
+        set name [get_full_name $pin]
+        set setup_scene [string map {_fast _slow} $scene]
+        if {[pin_slack $pin $setup_scene max] < $hold_setup_margin + $pin_delay_setup} continue
+        insert_buffer -load_pins $pin -buffer_cell [lindex $pin_delay_cells 0] \
+            -buffer_name hold_pin_delay_$pin_delays -net_name hold_pin_late_$pin_delays
+        set inst_name [lindex [split $name /] 0]
+        set iterm [[$block findInst $inst_name] findITerm [lindex [split $name /] end]]
+        set buffer [[[$iterm getNet] getFirstOutput] getInst]
+        lassign [$iterm getAvgXY] found x y
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        set chosen [lindex $pin_delay_cells 0]
+        foreach master [lrange $pin_delay_cells 1 end] {
+            if {[pin_slack $pin $scene min] >= $pin_delay_hold} break
+            replace_cell [get_cells [string map {[ \\[ ] \\]} [$buffer getName]]] $master
+            if {[pin_slack $pin $setup_scene max] < $hold_setup_margin} {
+                replace_cell [get_cells [string map {[ \\[ ] \\]} [$buffer getName]]] $chosen
+                break
+            }
+            set chosen $master
+        }
+        puts [format "eco: %s gets %s, hold %.1f ps, setup %.1f ps" $name $chosen \
+            [pin_slack $pin $scene min] [pin_slack $pin $setup_scene max]]
+        incr pin_delays
+    }
+}
+puts "eco: round $round, $pin_delays delay cells at pins that hold repair left"
+
 # Only new and changed cells move: the rest is locked while they are legalized
 set held {}
 foreach inst [$block getInsts] {
