@@ -127,7 +127,12 @@ covers the register files' hold without delay cells. From release 1.4 the
 header store's read clocks also have a branch of their own, 18.3 ps after
 the mean at the fast corner and 37.0 ps after it at the slow corner (run 31),
 and the write clocks arrive 25.0 to 28.9 ps ahead at the fast corner (43.3
-to 46.3 ps at the slow corner). The figures of the table are those of
+to 46.3 ps at the slow corner). The registers that ``host_hdr_ready``
+reaches in the cycle with little slack (the header store's output lane
+registers, through their lane clock gates, and its read-side counters) are
+clocked 20.1 to 33.7 ps after the mean at the slow corner and 8.8 to 21.4 ps
+at the fast corner, through delay buffers of their own (run 32). The
+figures of the table are those of
 release 1.2. A chip-level timing run
 must therefore read the block flat or through its timing model, never with
 ideal clocks at the register files.
@@ -566,7 +571,9 @@ outline, pins, monitor place and macro places. The port budgets in ps, the
 monitor clock, scan shift and every register's behaviour stay those of
 release 1.3, so software and the chip's floorplan see no change. Every layer
 of the GDS is new. The header store's output lanes have four clock gates each
-and its read clocks a branch of their own (specification, Section 13.3).
+and its read clocks a branch of their own (specification, Section 13.3),
+and the registers behind ``host_hdr_ready`` are clocked about 25 ps after
+the mean at the slow corner (Section 4).
 
 .. table:: What a chip that took release 1.3 must redo
 

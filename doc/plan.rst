@@ -839,6 +839,12 @@ The first routed pass at 0.909 ns was run 30, and the RTL of release 1.4 was
 frozen with it at commit 712032a. The only RTL change of the grade is the
 split of each output lane's clock gate, which the enable path from
 ``host_hdr_ready`` called for (-17.7 ps at global route in run 23, clocked
-48 ps later in run 24). Setup still misses by 13.4 ps at sign-off (run S29),
-on paths that the next change must take at the clock leaves of the read-side
-counters and the lane registers' rotation select (record ``run30.rst``).
+48 ps later in run 24). Setup still missed by 13.4 ps at sign-off (run S29),
+on paths that the next change had to take at the clock leaves of the
+read-side counters and the lane registers' rotation select (record
+``run30.rst``). Run 32 took them there with no RTL change: the registers
+that ``host_hdr_ready`` reaches with under 30 ps of slack after the register
+tree are clocked 25 ps after the mean at the slow corner, by their own clock
+pins or by their lane gates', and the ECO stage pads the header store's read
+pins that hold repair leaves under 3 ps with a delay cell each (record
+``run32.rst``).
