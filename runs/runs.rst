@@ -194,14 +194,16 @@ and macros.
                                                                                         ready, delay cells at read pins
    S32  sign-off, clean    +14.0     0.0        +2.8      0         0      14,729       release 1.4: SIGNOFF PASS,
                                                                                         every own check passes
-S33ROW   ===  =================  ========  =========  ========  ========  =====  ===========  ===============================
+   S33  release, clean     +14.0     0.0        +2.8      0         0      14,729       release 1.4: SIGNOFF PASS
+                                                                                        under --release, hand-off set
+   ===  =================  ========  =========  ========  ========  =====  ===========  ===============================
 
 Rows 23 to 31 are the layouts of release 1.4 at 0.909 ns (records ``run23.rst`` to ``run30.rst``); rows 24 to 30 ran in scratch copies of the working tree, and run 31's area is that of sign-off run S29 with the register files and the monitor (record ``signoff07.rst``).
 Run 32 is the layout of release 1.4 that meets setup (record ``run32.rst``),
 with the router's timing after its ECO stage. Row S32 is ``make signoff``
 with ``--record`` in a clean checkout (record ``signoff08.rst``), whose area
 is the cell area of 9,316.9 um2 with the register files and the monitor, as
-in row S29.
+in row S29. Row S33 is ``make release`` in the same clone (same record).
 
 Rows S1 to S17 are whole sign-off runs, whose timing is the sign-off
 command's own, with extracted parasitics and propagated clocks, and whose DRC
