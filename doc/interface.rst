@@ -13,7 +13,7 @@ All ports are on ``clk`` except ``mon_clk`` and ``mon_rst_n``. Every data and
 valid input goes straight into a register and every output comes straight from
 one, apart from the two ready inputs (Section 2.1) and the forcing of outputs
 in reset (Section 5). Valid/ready ports transfer in a cycle in which both are
-high.
+high. Before its transfer a sender may lower valid or change the data.
 
 .. table:: West edge, data link input
 
@@ -87,10 +87,16 @@ low, the lanes hold their headers and may add newly available ones in the
 lanes above the valid ones. ``host_hdr_ready`` and ``cfg_rsp_ready`` are not
 registered. They drive the output hold and the store read address directly
 within their budgets, because a registered ready would repeat or drop a
-transfer. A header is on the lanes at most nine cycles after the beat that
-holds its last header DW was accepted, with the store empty, the host ready
-and the beat taking one cycle in stage 2, and at most 14 cycles after it under
-any traffic with the store empty.
+transfer.
+
+The last header DW of a TLP is the last of its base header, OHC-A and OHC-C.
+Prefixes, OHC-B and OHC-E do not count. When the beat that holds it neither
+waited for stage 2 nor took a second cycle there, a header is on the lanes at
+most nine cycles after that beat was accepted, with the store empty and the
+host ready. The exception is the fifth header of a beat that starts five
+TLPs, which follows one cycle later because the east port has four lanes.
+Under any traffic a header is on the lanes at most 14 cycles after that beat
+while ``host_hdr_ready`` is high in every cycle.
 
 2.2 Data buffer
 ---------------
@@ -98,17 +104,18 @@ any traffic with the store empty.
 The data buffer holds 2048 DWs as 128 rows of sixteen DWs. Payload DWs are
 written in stream order at consecutive DW addresses, and a header's
 ``data_address`` gives the first one. ``host_data_wr_ptr`` counts committed
-DWs modulo 4096, and a DW at address *a* may be used once the pointer has
-passed it. The host reads a row with ``host_rd_req`` and ``host_rd_row``. The
-data appears with ``host_rd_valid`` exactly three cycles after the cycle in
-which the request was taken. DWs of the row that the pointer had not passed
-when the request was taken are undefined. The host returns space with
+DWs modulo 4096. A DW at address *a* may be used from the time the pointer
+passes it until the host returns it. The host reads a row with
+``host_rd_req`` and ``host_rd_row``. The data appears with ``host_rd_valid``
+exactly three cycles after the cycle in which the request was taken. A row
+read returns the DWs that were in use in that cycle, and other DWs
+undefined. The host returns space with
 ``host_free_valid`` and ``host_free_dw``, in stream order. A return larger than
 the occupancy (committed DWs not yet returned) is ignored and counted in
 ``HOST_ERROR_COUNT``. ``host_free_ready`` and ``host_rd_ready`` are high
-whenever the core is out of reset. When the beat took one cycle in stage 2,
-``host_data_wr_ptr`` passes a payload DW at most eight cycles after the cycle
-in which its beat was accepted.
+whenever the core is out of reset. When the beat neither waited for stage 2
+nor took a second cycle there, ``host_data_wr_ptr`` passes a payload DW at
+most eight cycles after the cycle in which its beat was accepted.
 
 2.3 Input stalls
 ----------------
@@ -117,9 +124,15 @@ in which its beat was accepted.
 while the beat queue lacks room for the beats in flight, and while fewer
 header entries or payload DWs are free than those beats may need. The block
 reserves eight header entries and sixteen payload DWs for every beat between
-the pins and the stores. With the host always ready the input stalls only on
-a beat that starts more than ``LANES`` TLPs and in the case of a header
-completed after an idle gap.
+the pins and the stores and for three beats more, four while ``dl_ready`` is
+high. With no beat in flight the input therefore takes a beat in every cycle
+from 32 free entries and 64 free DWs, in every other cycle from 24 and 48,
+and none below.
+
+With the host always ready the input stalls only on a beat that starts more
+than ``LANES`` TLPs, on a beat that starts more than four while the
+three-header queue in front of the banks is full (five lanes), and in the
+case of a header completed after an idle gap.
 
 3. Configuration packets
 ========================
@@ -127,7 +140,9 @@ completed after an idle gap.
 The command stream carries packets of 32-bit words, one word per transfer. A
 packet is a command word followed, for a write, by its data words. Every
 command gets exactly one reply, in command order, made of a status word and,
-for a read, its data words.
+for a read, its data words. The engine executes one command at a time in
+command order, so a read shows the effect of every earlier command and of no
+later one.
 
 .. table:: Command word
 
@@ -228,8 +243,9 @@ version.
 
 A write to ``MONITOR_CONTROL`` starts a transfer of trim and enable to the
 monitor domain. ``MONITOR_STATUS`` bit 1 is set from that write until the
-monitor domain has acknowledged the value, and bit 0 is set when the value in
-``MONITOR_CONTROL`` is the one that the monitor runs with. A write during a
+monitor domain has acknowledged the value. Bit 0 is set once the monitor
+domain has acknowledged the last value written (or the reset value), and is
+cleared by every write and by a monitor reset. A write during a
 transfer is sent when that transfer ends, so the monitor always ends with the
 last value written. ``MONITOR_CODE`` bit 31 is set when a code captured after
 the last reset of either domain has arrived.
@@ -271,11 +287,17 @@ resource.
    ==========================================  =============================================
    Case                                        Outcome
    ==========================================  =============================================
-   Host reads the row that the packer writes   DWs that the pointer had passed when the read
-   in the same cycle                           was taken are returned correctly, from the
-                                               packer's staging register
+   Host reads the row that the packer writes   DWs that the pointer had passed, and the host
+   in the same cycle                           had not returned, when the read was taken are
+                                               returned correctly, from the packer's staging
+                                               register
    Counter cleared by a write in a cycle in    The write clears the counter and the events of
-   which it counts                             that cycle are then added, so none is lost
+   which it counts                             that cycle are then added, so none is lost.
+                                               The clear is made at the edge at which a
+                                               ``CONTROL`` write would be made
+                                               (*acanthus-tlp specification*, Section
+                                               5.10), after the data word is accepted and
+                                               before the status word is on the pins
    Code arrives while ``MONITOR_CODE`` is      The read returns either the old or the new
    read                                        code with its valid bit, never a mix
    Free and payload write in the same cycle    The free is checked against
@@ -283,8 +305,9 @@ resource.
                                                the cycle of the free, less the DWs returned
                                                before it, and both take effect
    Header store full while the host takes      The taken entries are free from the next
-   headers                                     cycle on, and the input stall is released
-                                               from then
+   headers                                     cycle on, and ``dl_ready`` can rise from the
+                                               second cycle after the take, as the
+                                               reservation of Section 2.3 allows
    Write to ``MONITOR_CONTROL`` during a       The new value is sent after the current
    transfer                                    transfer ends
    Trim update and monitor reset together      The core resends the value in
@@ -294,8 +317,8 @@ resource.
    Write to ``CONTROL`` bit 1 while a DMWr is  Two outcomes are allowed: the DMWr is judged
    in flight                                   wholly with the old value or wholly with the
                                                new one, never with a mix. A DMWr whose last
-                                               header DW (base header and OHC-A to OHC-C) is
-                                               accepted on ``dl_*`` at or after the first
+                                               header DW (Section 2.1) is accepted on
+                                               ``dl_*`` at or after the first
                                                edge at which ``cfg_rsp_valid`` is high with
                                                the write's status word is judged with the
                                                new value. One whose header was on the east
@@ -325,6 +348,10 @@ resource.
                                                returns the bit gives its value when the
                                                read was made, not that under which earlier
                                                DMWrs were judged.
+   Write to ``MAX_PAYLOAD``, ``PASID_BASE``,   As for ``CONTROL`` bit 1: each TLP is judged
+   ``PASID_ENABLE_LOW`` or ``_HIGH``,          wholly with the old or wholly with the new
+   ``STREAM_BASE`` or ``STREAM_ENABLE`` while  value of the register, within the same bounds
+   TLPs are in flight
    ==========================================  =============================================
 
 7. Timing budgets
