@@ -331,7 +331,9 @@ when its headers are complete in that beat and in the next one.
    =====  ==========================================================================
 
 A header is therefore on the east pins nine cycles after the beat that holds
-its last header DW was accepted, with the store empty and the host ready. A
+its last header DW (*acanthus-tlp interface*, Section 2.1) was accepted, with
+the store empty and the host ready. The fifth header of a beat that starts
+five TLPs follows one cycle later, because the east port has four lanes. A
 header taken with the next beat as look-ahead (Section 5.5) is on the pins
 eight cycles after that next beat when it follows at once.
 
@@ -367,10 +369,11 @@ next beat is present in stage 1 and the current beat is full. Otherwise the
 other headers of the slot go ahead, and the split header is completed from a
 carry-over register of six DWs and extracted in the slot of the beat that
 completes it. Prefix contents are never carried, so the register holds only
-the base header and the OHC words up to OHC-C. OHC-E words are never read. The same register serves a header spread over several short
-beats and prefixes that end a beat. Only such a header can add a header to
-the next slot, and if that slot is then full the slot takes a second cycle.
-This follows an idle gap or a short beat, so sustained throughput is unchanged.
+the base header, OHC-A and OHC-C. OHC-B and OHC-E words are never read. The
+same register serves a header spread over several short beats and prefixes
+that end a beat. Only such a header can add a header to the next slot, and
+if that slot is then full the slot takes a second cycle. This follows an
+idle gap or a short beat, so sustained throughput is unchanged.
 
 5.6 Lanes and banks
 -------------------
@@ -414,9 +417,11 @@ cycles, which is the controller's receive budget. The latency runs of the
 testbench measure the worst case, back-to-back 3-DW TLPs that start six, five,
 five and six TLPs in consecutive beats.
 
-The input stalls only on a beat that starts more than ``LANES`` TLPs, and on
-the rare case of Section 5.5. Stalls for space are given in the interface
-specification.
+With the host always ready the input stalls only on a beat that starts more
+than ``LANES`` TLPs, on a beat that starts more than four while the
+three-header queue in front of the banks is full (five lanes, Section 5.6),
+and in the rare case of Section 5.5. Stalls for space are given in the
+interface specification.
 
 5.10 Configuration registers
 ----------------------------
@@ -432,23 +437,26 @@ The fields below set the function of the block.
    ``CONTROL`` bit 0    1           receive enable, ``dl_ready`` is low at 0
    ``CONTROL`` bit 1    0           DMWr enable, read by the class decode of
                                     every lane in stage 5 (Section 4)
-   ``ID``               0x41430101  version 1.1, read only
+   ``CONTROL`` bit 2    0           byte-enable order check, read by the rule
+                                    check of every lane in stage 5 (Section 4)
+   ``ID``               0x41430103  version 1.3, read only
    ===================  ==========  ==============================================
 
-Both ``CONTROL`` bits are written in the cycle in which the configuration
+The ``CONTROL`` bits are written in the cycle in which the configuration
 engine takes the data word of a ``CONTROL`` write from its command queue.
-Bit 1 feeds the class decode without a further register. A TLP whose header
-is in stage 5 in the cycle after that write edge, or later, is judged with
-the new value, and one whose header was in stage 5 at or before it with the
-old one. The rule check reads the bit once for each header, in the one cycle
-of stage 5, so each TLP is judged wholly under one value.
+Bit 1 feeds the class decode and bit 2 the rule check without a further
+register. A TLP whose header is in stage 5 in the cycle after that write
+edge, or later, is judged with the new value, and one whose header was in
+stage 5 at or before it with the old one. Each lane reads the bits once for
+each header, in the one cycle of stage 5, so each TLP is judged wholly under
+one value.
 
 The status word of the write is loaded into the reply register no earlier
 than the cycle after the write edge, and a header reaches stage 5 at least
-four cycles after its last DW is accepted (the base header and OHC-A to
-OHC-C, which extraction reads). A DMWr whose last header DW is accepted at
-or after the first edge at which ``cfg_rsp_valid`` is high with that status
-word is therefore judged with the new value. The outcomes at the pins are
+four cycles after its last header DW (*acanthus-tlp interface*, Section 2.1)
+is accepted. A DMWr whose last header DW is accepted at or after the first
+edge at which ``cfg_rsp_valid`` is high with that status word is therefore
+judged with the new value. The outcomes at the pins are
 given in the interface specification (Requests that meet). The malformed and
 unsupported counters count the tag that the header carries.
 
@@ -682,8 +690,10 @@ Release 1.4 is the function of release 1.3 closed with ``clk`` at 0.909 ns
 (1.1 GHz) at the slow corner. The registers, ports, ``ID`` (0x41430103) and
 the cycle behaviour at every port stay those of release 1.3 (*acanthus-tlp
 interface*, Sections 2.1 and 2.2): a header reaches the pins exactly 9 cycles
-after its beat with the store empty, the committed pointer within 8, a row
-read in exactly 3, the boundary carry in one cycle, and both ready inputs are
+after its beat with the store empty, except the fifth header of a beat that
+starts five TLPs, which follows one cycle later because the east port has
+four lanes. The committed pointer passes a payload DW within 8 cycles, a row
+read takes exactly 3, the boundary carry one cycle, and both ready inputs are
 unregistered. No pipeline stage is added on any of these paths. The outline,
 every pin's side and position, the monitor's place and keep-out, the 20
 register files and the five lanes also stay, so that the abstract of release
@@ -791,12 +801,15 @@ S9) and runs 24 to 30.
                           stay placed together.
    East outputs           Met by 12.8 ps in run 23, the lane registers      none
                           near the east pins.
-   Register-file write    Met at both corners with the write clocks 28.7    none
-                          to 32.8 ps ahead of the registers at the fast
-                          corner and 47.8 to 50.6 ps at the slow corner
-                          (run 23): setup +39.9 ps and hold +7.4 ps, with
-                          no padding on write pins. The same offset serves
-                          both stores.
+   Register-file write    Met at both corners. The same offset serves       116 hold cells at write pins in run 32 (8.2
+                          both stores. In run 23 the write clocks were      um2), none in run 23
+                          28.7 to 32.8 ps ahead of the registers at the
+                          fast corner, with setup +39.9 ps and hold +7.4
+                          ps and no padding on write pins. In run 31 they
+                          were 25.0 to 28.9 ps ahead, short of the 40 ps
+                          asked (finding S10, open), and in run 32 the
+                          class has setup +67.7 ps and hold +10.2 ps with
+                          116 hold cells at write pins.
    =====================  ================================================  ==============================================
 
 Timing repair keeps its margins (20 ps at global route, hold padding only
