@@ -118,22 +118,26 @@ the spread between its earliest and latest register.
    mon_clk    fast     84.8              2.6             43
    =========  =======  ================  ==============  =================
 
-Registers on port paths lie within 22.3 ps of their clock's mean at every
-corner, against the 50 ps that the port budgets allow. The data store's
-read clocks are balanced with the registers. The write clocks have a
-branch of their own from the clock port and arrive 38 to 42 ps ahead of the
-registers' mean at the fast corner (65 to 68 ps at the slow corner), which
-covers the register files' hold without delay cells. From release 1.4 the
-header store's read clocks also have a branch of their own, 18.3 ps after
-the mean at the fast corner and 37.0 ps after it at the slow corner (run 31),
-and the write clocks arrive 25.0 to 28.9 ps ahead at the fast corner (43.3
-to 46.3 ps at the slow corner). The registers that ``host_hdr_ready``
+The table gives the trees of release 1.0 (run 17). The data store's read
+clocks are balanced with the registers. The register files' write clocks have
+a branch of their own from the clock port. In release 1.0 they arrived 38 to
+42 ps ahead of the registers' mean at the fast corner (65 to 68 ps at the
+slow corner), which covered the register files' hold without delay cells.
+
+In release 1.4 the write clocks arrive 25.0 to 28.9 ps ahead at the fast
+corner and 43.3 to 46.3 ps at the slow corner (run 31), short of the 40 ps
+that the specification (Section 7.1) asks at the fast corner, so 116 delay
+cells pad register-file write pins for hold (run 32, sign-off run S32). The header store's read clocks also have
+a branch of their own, 18.3 ps after the mean at the fast corner and 37.0 ps
+after it at the slow corner (run 31). The registers that ``host_hdr_ready``
 reaches in the cycle with little slack (the header store's output lane
 registers, through their lane clock gates, and its read-side counters) are
 clocked 20.1 to 33.7 ps after the mean at the slow corner and 8.8 to 21.4 ps
-at the fast corner, through delay buffers of their own (run 32). The
-figures of the table are those of
-release 1.2. A chip-level timing run
+at the fast corner, through delay buffers of their own (run 32). These
+output lane registers set the skew of the registers on port paths, which lie
+within 43.8 ps of their clock's mean at the slow corner and 27.3 ps at the
+fast corner (sign-off run S33), against the 45.5 ps that the port budgets
+allow at 0.909 ns. A chip-level timing run
 must therefore read the block flat or through its timing model, never with
 ideal clocks at the register files.
 
@@ -174,12 +178,12 @@ changes the block's drop, so it needs a new sign-off run with the feed points
 of ``signoff/acanthus_tlp.power.toml`` written again by
 ``scripts/power_sources.py``.
 
-The block's own static drop from those feed points is 0.86% on VDD and 0.85%
-on VSS, and 0.41% at the monitor's supply pins (sign-off run 7, with the
-register files at 2 and 3 mW). The chip's grid above the feed points adds
-its own drop, which has not been measured, so the chip's share is what the
-block leaves of the limits: 1.64% on VDD, 1.65% on VSS and 0.59% at the
-monitor.
+The static drop of release 1.4 from those feed points is 1.11% on VDD and
+1.45% on VSS (sign-off run S33), and 0.41% at the monitor's supply pins
+(sign-off run S32), with the register files at 2.2 and 3.3 mW for 1.1 GHz.
+The chip's grid above the feed points adds its own drop, which has not been
+measured, so the chip's share is what the block leaves of the limits: 1.39%
+on VDD, 1.05% on VSS and 0.59% at the monitor.
 
 7. Monitor
 ==========
@@ -580,8 +584,11 @@ the mean at the slow corner (Section 4).
    ==============================  ================================================================
    View or step                    Release 1.4
    ==============================  ================================================================
-   Floorplan, pin access, power    nothing: outline, pins, their shapes and the M7 straps are those
+   Floorplan, pin access           nothing: outline, pins, their shapes and the M7 straps are those
                                    of 1.3
+   Power                           the chip's share of the static drop falls to 1.39% on VDD, 1.05%
+                                   on VSS and 0.59% at the monitor's pins (Section 6), so check the
+                                   chip's grid against those figures
    Clock                           ``clk`` may run at 1.1 GHz once the block is signed off at that
                                    period; the port budgets stay 400, 550 and 500 ps
    GDS                             take the new GDS: every layer changes
