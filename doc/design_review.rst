@@ -536,19 +536,19 @@ covers each.
          62 to 66 ps for ICGx1 to ICGx5, which
          takes back about 50 ps of the enable's
          time
-   S10   The write-class figures (setup +39.9    minor     The plan states the offsets at which its      write-clock offset report
-         ps, hold +7.4 ps) are those of write              figures were taken. The stage measures the    of the clock-tree stage,
-         clocks 28.7 to 32.8 ps ahead at FF and            error again after legalization and stops      path class register-file
-         47.8 to 50.6 ps at SS in run 23, not              outside the tolerance, and the class is       write,
-         of the 40 ps offset that the plan                 judged at the offset that was built           ``scripts/hold_cells.py``
-         names (65 to 68 ps at SS in release                                                             (no cell at write pins)
-         1.2). The clock-tree stage printed 4.8
-         ps from the offset, a figure taken
-         before its last legalization, and it
-         only warns beyond 10 ps. At the offset
-         itself, write setup falls by about 17
-         ps at SS and hold rises by about 9 ps.
-         A branch about 7 ps later than that of
+   S10   The write-class figures (setup +39.9    minor     The plan states the offsets at which its      open (README, Open for
+         ps, hold +7.4 ps) are those of write              figures were taken, and the class is judged   release 1.4). Write-clock
+         clocks 28.7 to 32.8 ps ahead at FF and            at the offset that was built. The flow has    offset report of the
+         47.8 to 50.6 ps at SS in run 23, not              no check of the built offset. The clock-tree  clock-tree stage, path
+         of the 40 ps offset that the plan                 stage prints the write-clock error measured   class register-file write,
+         names (65 to 68 ps at SS in release               before its last detailed placement and warns  ``scripts/hold_cells.py``
+         1.2). The clock-tree stage printed 4.8            only beyond twice the tolerance, and          (cells at write pins
+         ps from the offset, a figure taken                ``scripts/hold_cells.py`` limits only the     counted, not limited)
+         before its last legalization, and it              total and the cells at scan inputs. The
+         only warns beyond 10 ps. At the offset            write clocks are 25.0 to 28.9 ps ahead at FF
+         itself, write setup falls by about 17             where 40 ps is asked (run 31), and 116 hold
+         ps at SS and hold rises by about 9 ps.            cells pad register-file write pins (run 32,
+         A branch about 7 ps later than that of            sign-off run S32)
          run 23 leaves no hold at
          ``wdata_in[40]`` of data column 0,
          which is then padded
