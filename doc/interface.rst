@@ -109,9 +109,9 @@ passes it until the host returns it. The host reads a row with
 ``host_rd_req`` and ``host_rd_row``. The data appears with ``host_rd_valid``
 exactly three cycles after the cycle in which the request was taken. A row
 read returns the DWs that were in use in that cycle, and other DWs
-undefined. The host returns space with
-``host_free_valid`` and ``host_free_dw``, in stream order. A return larger than
-the occupancy (committed DWs not yet returned) is ignored and counted in
+undefined. The host returns space with ``host_free_valid`` and
+``host_free_dw``, in stream order. A return larger than the occupancy
+(committed DWs not yet returned) is ignored and counted in
 ``HOST_ERROR_COUNT``. ``host_free_ready`` and ``host_rd_ready`` are high
 whenever the core is out of reset. When the beat neither waited for stage 2
 nor took a second cycle there, ``host_data_wr_ptr`` passes a payload DW at
