@@ -196,6 +196,8 @@ and macros.
                                                                                         every own check passes
    S33  release, clean     +14.0     0.0        +2.8      0         0      14,729       release 1.4: SIGNOFF PASS
                                                                                         under --release, hand-off set
+   S34  sign-off, clean    +14.0     0.0        +2.8      0         0      14,729       release 1.4 built from empty
+                                                                                        at one commit: SIGNOFF PASS
    ===  =================  ========  =========  ========  ========  =====  ===========  ===============================
 
 Rows 23 to 31 are the layouts of release 1.4 at 0.909 ns (records ``run23.rst`` to ``run30.rst``); rows 24 to 30 ran in scratch copies of the working tree, and run 31's area is that of sign-off run S29 with the register files and the monitor (record ``signoff07.rst``).
@@ -204,6 +206,9 @@ with the router's timing after its ECO stage. Row S32 is ``make signoff``
 with ``--record`` in a clean checkout (record ``signoff08.rst``), whose area
 is the cell area of 9,316.9 um2 with the register files and the monitor, as
 in row S29. Row S33 is ``make release`` in the same clone (same record).
+Row S34 is ``make signoff`` in a clean checkout of commit 499029e, built from
+an empty build folder at that one commit on a new machine (same record,
+Section 4).
 
 Rows S1 to S17 are whole sign-off runs, whose timing is the sign-off
 command's own, with extracted parasitics and propagated clocks, and whose DRC

@@ -126,3 +126,36 @@ the locked files were not compared in these runs. ``signoff lock`` in the
 working tree at commit 1730f1d, whose locked copies the clone's commits
 share, ended in LOCK PASS (0 of 4 locked files missing or changed, no
 pending row off the locked list).
+
+4. Build from empty at one commit
+=================================
+
+S32 was built in steps across three commits. To close that gap, a clean
+checkout of commit 499029e, whose changes since 513bc9d are documents only,
+ran ``make signoff`` as one command with an empty build folder and an empty
+home folder on a new machine (sign-off run S34, 15:36 to 16:23 on
+24 December, 2,822 s, exit 0). It rebuilt every stage from synthesis to the
+GDS at that commit. The routed and final DEFs equal those of run 32 (MD5
+b6c6f9ae60d7... and 3b0b0beb5f22...), and without ``--record`` the record
+check compared the figures with ``runs/signoff.csv`` and passed all 18 of
+its items.
+
+.. code-block:: text
+
+   PASS  record       18 of 18 items passed, 0 s
+   figures: ... cell_area_um2=9316.9 power_mw=86.655 period_ns=0.909
+            setup_slack_ns=0.014021 hold_slack_ns=0.002821 ...
+   SIGNOFF PASS acanthus_tlp: 28 passed; not applicable: lock, frozen, antenna,
+            rebuilt, levels, faults
+   port_skew/func/SS/clk: 0.043753 ns (at most 0.04545)
+   drop/VDD: 1.1053 % (at most 2.5), drop/VSS: 1.451 % (at most 2.5)
+   scan-sim: 16 of 16 chains pass
+   Verdict: EQUIVALENT (exit 0)
+   PASS monitor_ir: 0.410% at the monitor's supply pins, limit 1.0%
+   PASS vt_share: SLVT 13.1% of 60281 cells, limit 25%
+   PASS hold_total: 1644 hold cells, at most 2500
+   PASS hold_scan: 286 hold cells lead to scan inputs, at most 800
+
+Every own check passed and each broken case failed as it must. The lock
+check is not applicable outside the project folder, as in S32.
+
